@@ -1,0 +1,138 @@
+source flow/stages/load.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set mode $::env(SIGNOFF_MODE)
+puts "report: $design $stage $mode"
+
+proc metric {name value} {
+    puts [format "metric %s %s" $name $value]
+}
+
+proc area_um2 {master} {
+    expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}
+}
+
+# utilization
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set placed 0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [area_um2 $master]}]
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP}} {
+        set tap_area [expr {$tap_area + [area_um2 $master]}]
+    } else {
+        set cell_area [expr {$cell_area + [area_um2 $master]}]
+        incr cells
+    }
+    if {[$inst isPlaced]} {
+        incr placed
+    }
+}
+puts "== utilization"
+metric core_area_um2 [format %.1f $core_area]
+metric cells $cells
+metric cell_area_um2 [format %.1f $cell_area]
+metric tap_area_um2 [format %.1f $tap_area]
+metric macro_area_um2 [format %.1f $macro_area]
+metric utilization_pct [format %.2f [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+set is_placed [expr {$placed == [llength [$block getInsts]]}]
+metric placed $is_placed
+
+# macros: placed, inside the core, on the manufacturing grid, apart from each other
+puts "== macros"
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set illegal 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set faults {}
+    if {![$inst isPlaced]} {
+        lappend faults unplaced
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults outside
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        lappend faults off_grid
+    }
+    foreach other $macros {
+        if {$other ne $inst && [$box overlaps [$other getBBox]]} {
+            lappend faults overlap
+        }
+    }
+    puts "macro [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [expr {[llength $faults] ? $faults : "legal"}]"
+    if {[llength $faults]} {
+        incr illegal
+    }
+}
+metric macros [llength $macros]
+metric illegal_macros $illegal
+
+# supplies
+puts "== supplies"
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+            if {$unconnected <= 20} {
+                puts "unconnected [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+}
+metric unconnected_supply_pins $unconnected
+set grid_faults 0
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        puts "check_power_grid $net: $message"
+        incr grid_faults
+    }
+}
+metric supply_grid_faults $grid_faults
+
+# placement
+if {$is_placed} {
+    puts "== placement"
+    set placement_faults [catch {check_placement -verbose} message]
+    if {$placement_faults} {
+        puts "check_placement: $message"
+    }
+    metric placement_faults $placement_faults
+    estimate_parasitics -placement
+}
+
+# constraints: unconstrained endpoints, and every other finding of the timer's setup check
+puts "== constraints"
+with_output_to_variable findings { check_setup -verbose }
+puts $findings
+set unconstrained 0
+regexp {There (?:are|is) (\d+) unconstrained endpoint} $findings -> unconstrained
+metric unconstrained_endpoints $unconstrained
+set total 0
+foreach {line count} [regexp -all -inline {There (?:are|is) (\d+) } $findings] {
+    incr total $count
+}
+metric setup_check_findings $total
+
+# timing at the slow corner, with the mode's constraints
+puts "== setup"
+metric setup_wns [format %.1f [worst_slack -max]]
+metric setup_tns [format %.1f [total_negative_slack -max]]
+report_checks -path_delay max -group_path_count 8 -sort_by_slack -fields {slew cap fanout} -digits 1
+report_tns -digits 1
+puts "== hold"
+metric hold_wns [format %.1f [worst_slack -min]]
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1
