@@ -1,0 +1,1820 @@
+module mcfe_tb;
+
+  import mcfe_pkg::*;
+  import mcfe_tb_pkg::*;
+
+  localparam real RESET_NS = 40.0;
+  localparam real CH_PERIOD_NS = 1.176;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real WATCHDOG_NS = 300000.0;
+  localparam real SUSTAINED_GBPS = 51.0;
+  localparam real NOMINAL_LINK_NS = 0.941;
+  localparam int RESET_SETTLE_EDGES = 4;
+
+  tb_env env;
+  bit setup_done = 1'b0;
+  bit finished = 1'b0;
+  int scale = 100;
+  int link_high_ps;
+  int link_low_ps;
+  int link_phase_ps;
+  int ch_phase_ps [4];
+  int ring_phase_ps;
+
+  // clocks and resets
+  logic clk_link;
+  logic [3:0] clk_ch;
+  logic clk_ring;
+  logic rst_link_n;
+  logic [3:0] rst_ch_n;
+  logic rst_ring_n;
+
+  // west
+  logic lnk_rx_valid;
+  logic lnk_rx_ready;
+  logic lnk_rx_sof;
+  logic [FLIT_BEAT_BITS-1:0] lnk_rx_data;
+  logic lnk_tx_valid;
+  logic lnk_tx_ready;
+  logic lnk_tx_sof;
+  logic [FLIT_BEAT_BITS-1:0] lnk_tx_data;
+
+  // east
+  logic [3:0] ch_req_valid;
+  logic [3:0] ch_req_ready;
+  logic [MC_DESC_BITS-1:0] ch_req_desc [4];
+  logic [3:0] ch_wd_valid;
+  logic [3:0] ch_wd_ready;
+  logic [255:0] ch_wd_data [4];
+  logic [3:0] ch_wd_last;
+  logic [3:0] ch_rd_valid;
+  logic [3:0] ch_rd_ready;
+  logic [255:0] ch_rd_data [4];
+  logic [SLOT_INDEX_BITS-1:0] ch_rd_tag [4];
+  logic [3:0] ch_rd_last;
+  logic [3:0] ch_rd_poison;
+
+  // ring and scan
+  logic ring_in_valid;
+  logic [RING_BITS-1:0] ring_in_data;
+  logic ring_out_valid;
+  logic [RING_BITS-1:0] ring_out_data;
+  logic scan_en;
+  logic [SCAN_PORTS-1:0] scan_in;
+  logic [SCAN_PORTS-1:0] scan_out;
+
+  initial begin
+    clk_link = 1'b0;
+    wait (setup_done);
+    #(link_phase_ps * 1ps);
+    forever begin
+      clk_link = 1'b1;
+      #(link_high_ps * 1ps);
+      clk_link = 1'b0;
+      #(link_low_ps * 1ps);
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    initial begin
+      clk_ch[c] = 1'b0;
+      wait (setup_done);
+      #(ch_phase_ps[c] * 1ps);
+      forever begin
+        clk_ch[c] = 1'b1;
+        #(588ps);
+        clk_ch[c] = 1'b0;
+        #(588ps);
+      end
+    end
+
+    mcfe_tb_mc u_mc (
+      .channel   (c),
+      .clk       (clk_ch[c]),
+      .rst_n     (rst_ch_n[c]),
+      .req_valid (ch_req_valid[c]),
+      .req_ready (ch_req_ready[c]),
+      .req_desc  (ch_req_desc[c]),
+      .wd_valid  (ch_wd_valid[c]),
+      .wd_ready  (ch_wd_ready[c]),
+      .wd_data   (ch_wd_data[c]),
+      .wd_last   (ch_wd_last[c]),
+      .rd_valid  (ch_rd_valid[c]),
+      .rd_ready  (ch_rd_ready[c]),
+      .rd_data   (ch_rd_data[c]),
+      .rd_tag    (ch_rd_tag[c]),
+      .rd_last   (ch_rd_last[c]),
+      .rd_poison (ch_rd_poison[c])
+    );
+
+    // channel port in reset
+    initial begin
+      int low_edges;
+      logic [2:0] seen;
+      low_edges = 0;
+      forever begin
+        @(negedge clk_ch[c]);
+        seen = {ch_req_valid[c], ch_wd_valid[c], ch_rd_ready[c]};
+        @(posedge clk_ch[c]);
+        low_edges = rst_ch_n[c] ? 0 : low_edges + 1;
+        if (low_edges >= RESET_SETTLE_EDGES && seen !== 3'b000)
+          env.fail($sformatf("ch%0d: valid or ready %b during channel reset", c, seen));
+      end
+    end
+  end
+
+  initial begin
+    clk_ring = 1'b0;
+    wait (setup_done);
+    #(ring_phase_ps * 1ps);
+    forever begin
+      clk_ring = 1'b1;
+      #(5ns);
+      clk_ring = 1'b0;
+      #(5ns);
+    end
+  end
+
+  initial begin
+    int low_edges;
+    logic [1:0] seen;
+    low_edges = 0;
+    forever begin
+      @(negedge clk_link);
+      seen = {lnk_rx_ready, lnk_tx_valid};
+      @(posedge clk_link);
+      low_edges = rst_link_n ? 0 : low_edges + 1;
+      if (low_edges >= RESET_SETTLE_EDGES && seen !== 2'b00)
+        env.fail($sformatf("lnk_rx_ready/lnk_tx_valid %b during link reset", seen));
+    end
+  end
+
+  initial begin
+    int low_edges;
+    logic seen;
+    low_edges = 0;
+    forever begin
+      @(negedge clk_ring);
+      seen = ring_out_valid;
+      @(posedge clk_ring);
+      low_edges = rst_ring_n ? 0 : low_edges + 1;
+      if (low_edges >= RESET_SETTLE_EDGES && seen !== 1'b0)
+        env.fail("ring_out_valid during ring reset");
+    end
+  end
+
+  mcfe_tb_link u_link (
+    .clk_link     (clk_link),
+    .rst_link_n   (rst_link_n),
+    .lnk_rx_ready (lnk_rx_ready),
+    .lnk_rx_valid (lnk_rx_valid),
+    .lnk_rx_sof   (lnk_rx_sof),
+    .lnk_rx_data  (lnk_rx_data),
+    .lnk_tx_valid (lnk_tx_valid),
+    .lnk_tx_sof   (lnk_tx_sof),
+    .lnk_tx_data  (lnk_tx_data),
+    .lnk_tx_ready (lnk_tx_ready)
+  );
+
+  mcfe_tb_ring u_ring (
+    .clk_ring      (clk_ring),
+    .rst_ring_n    (rst_ring_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data)
+  );
+
+  mcfe_top dut (
+    .clk_link        (clk_link),
+    .clk_ch0         (clk_ch[0]),
+    .clk_ch1         (clk_ch[1]),
+    .clk_ch2         (clk_ch[2]),
+    .clk_ch3         (clk_ch[3]),
+    .clk_ring        (clk_ring),
+    .rst_link_n      (rst_link_n),
+    .rst_ch0_n       (rst_ch_n[0]),
+    .rst_ch1_n       (rst_ch_n[1]),
+    .rst_ch2_n       (rst_ch_n[2]),
+    .rst_ch3_n       (rst_ch_n[3]),
+    .rst_ring_n      (rst_ring_n),
+    .lnk_rx_valid    (lnk_rx_valid),
+    .lnk_rx_ready    (lnk_rx_ready),
+    .lnk_rx_sof      (lnk_rx_sof),
+    .lnk_rx_data     (lnk_rx_data),
+    .lnk_tx_valid    (lnk_tx_valid),
+    .lnk_tx_ready    (lnk_tx_ready),
+    .lnk_tx_sof      (lnk_tx_sof),
+    .lnk_tx_data     (lnk_tx_data),
+    .ch0_req_valid   (ch_req_valid[0]),
+    .ch0_req_ready   (ch_req_ready[0]),
+    .ch0_req_desc    (ch_req_desc[0]),
+    .ch0_wd_valid    (ch_wd_valid[0]),
+    .ch0_wd_ready    (ch_wd_ready[0]),
+    .ch0_wd_data     (ch_wd_data[0]),
+    .ch0_wd_last     (ch_wd_last[0]),
+    .ch0_rd_valid    (ch_rd_valid[0]),
+    .ch0_rd_ready    (ch_rd_ready[0]),
+    .ch0_rd_data     (ch_rd_data[0]),
+    .ch0_rd_tag      (ch_rd_tag[0]),
+    .ch0_rd_last     (ch_rd_last[0]),
+    .ch0_rd_poison   (ch_rd_poison[0]),
+    .ch1_req_valid   (ch_req_valid[1]),
+    .ch1_req_ready   (ch_req_ready[1]),
+    .ch1_req_desc    (ch_req_desc[1]),
+    .ch1_wd_valid    (ch_wd_valid[1]),
+    .ch1_wd_ready    (ch_wd_ready[1]),
+    .ch1_wd_data     (ch_wd_data[1]),
+    .ch1_wd_last     (ch_wd_last[1]),
+    .ch1_rd_valid    (ch_rd_valid[1]),
+    .ch1_rd_ready    (ch_rd_ready[1]),
+    .ch1_rd_data     (ch_rd_data[1]),
+    .ch1_rd_tag      (ch_rd_tag[1]),
+    .ch1_rd_last     (ch_rd_last[1]),
+    .ch1_rd_poison   (ch_rd_poison[1]),
+    .ch2_req_valid   (ch_req_valid[2]),
+    .ch2_req_ready   (ch_req_ready[2]),
+    .ch2_req_desc    (ch_req_desc[2]),
+    .ch2_wd_valid    (ch_wd_valid[2]),
+    .ch2_wd_ready    (ch_wd_ready[2]),
+    .ch2_wd_data     (ch_wd_data[2]),
+    .ch2_wd_last     (ch_wd_last[2]),
+    .ch2_rd_valid    (ch_rd_valid[2]),
+    .ch2_rd_ready    (ch_rd_ready[2]),
+    .ch2_rd_data     (ch_rd_data[2]),
+    .ch2_rd_tag      (ch_rd_tag[2]),
+    .ch2_rd_last     (ch_rd_last[2]),
+    .ch2_rd_poison   (ch_rd_poison[2]),
+    .ch3_req_valid   (ch_req_valid[3]),
+    .ch3_req_ready   (ch_req_ready[3]),
+    .ch3_req_desc    (ch_req_desc[3]),
+    .ch3_wd_valid    (ch_wd_valid[3]),
+    .ch3_wd_ready    (ch_wd_ready[3]),
+    .ch3_wd_data     (ch_wd_data[3]),
+    .ch3_wd_last     (ch_wd_last[3]),
+    .ch3_rd_valid    (ch_rd_valid[3]),
+    .ch3_rd_ready    (ch_rd_ready[3]),
+    .ch3_rd_data     (ch_rd_data[3]),
+    .ch3_rd_tag      (ch_rd_tag[3]),
+    .ch3_rd_last     (ch_rd_last[3]),
+    .ch3_rd_poison   (ch_rd_poison[3]),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // run set-up
+  task automatic setup();
+    string name;
+    real period;
+    int seed;
+    int link_ps;
+    env = get_env();
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    scale = 100;
+    void'($value$plusargs("scale=%d", scale));
+    void'($value$plusargs("max_errors=%d", env.error_limit));
+    period = NOMINAL_LINK_NS;
+    void'($value$plusargs("period_ns=%f", period));
+    env.test = name;
+    env.rng = new(64'(seed) * 64'h5851f42d4c957f2d + 64'(name.len()));
+    env.period_link = period;
+    env.period_ch = CH_PERIOD_NS;
+    env.period_ring = RING_PERIOD_NS;
+    for (int c = 0; c < 4; c++)
+      env.mc[c] = new(c, env);
+
+    link_ps = int'(period * 1000.0);
+    link_high_ps = link_ps / 2;
+    link_low_ps = link_ps - link_high_ps;
+    link_phase_ps = env.rng.range(0, link_ps - 1);
+    for (int c = 0; c < 4; c++)
+      ch_phase_ps[c] = env.rng.range(0, 1175);
+    ring_phase_ps = env.rng.range(0, 9999);
+
+    rst_link_n = 1'b0;
+    rst_ch_n = 4'h0;
+    rst_ring_n = 1'b0;
+    env.link_in_reset = 1'b1;
+    env.ring_in_reset = 1'b1;
+    for (int c = 0; c < 4; c++)
+      env.chan_in_reset[c] = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    env.note($sformatf("test %s seed %0d link %0d ps phases link %0d ch %0d %0d %0d %0d ring %0d ps", name, seed,
+                       link_ps, link_phase_ps, ch_phase_ps[0], ch_phase_ps[1], ch_phase_ps[2], ch_phase_ps[3],
+                       ring_phase_ps));
+    setup_done = 1'b1;
+  endtask
+
+  function automatic int scaled(int count);
+    int result;
+    result = count * scale / 100;
+    return result < 1 ? 1 : result;
+  endfunction
+
+  // reset pins
+  task automatic assert_resets(bit link, logic [3:0] chans, bit ring);
+    real now;
+    now = now_ns();
+    if (link) begin
+      env.link_reset_begin(now);
+      rst_link_n = 1'b0;
+    end
+    for (int c = 0; c < 4; c++)
+      if (chans[c]) begin
+        env.chan_reset_begin(c, now);
+        rst_ch_n[c] = 1'b0;
+      end
+    if (ring) begin
+      env.ring_in_reset = 1'b1;
+      rst_ring_n = 1'b0;
+    end
+  endtask
+
+  task automatic release_resets(bit link, logic [3:0] chans, bit ring);
+    if (link) begin
+      rst_link_n = 1'b1;
+      env.link_reset_end();
+    end
+    for (int c = 0; c < 4; c++)
+      if (chans[c]) begin
+        rst_ch_n[c] = 1'b1;
+        env.chan_reset_end(c);
+      end
+    if (ring) begin
+      rst_ring_n = 1'b1;
+      env.ring_in_reset = 1'b0;
+    end
+  endtask
+
+  task automatic pulse_resets(bit link, logic [3:0] chans, bit ring, real length_ns);
+    assert_resets(link, chans, ring);
+    #(length_ns * 1ns);
+    release_resets(link, chans, ring);
+  endtask
+
+  task automatic start_up();
+    #(RESET_NS * 1ns);
+    release_resets(1'b1, 4'hf, 1'b1);
+    env.armed = 1'b1;
+    wait_link_ready();
+  endtask
+
+  // Credits can come back before the table clear ends, so lnk_rx_ready is awaited as well.
+  task automatic wait_link_ready();
+    real start;
+    wait_credits(REQUEST_CREDITS, 5000.0);
+    start = now_ns();
+    while (!env.rx_ready_now && !env.abort) begin
+      @(posedge clk_link);
+      if (now_ns() - start > 3000.0) begin
+        env.fail("lnk_rx_ready stays low after a link reset");
+        return;
+      end
+    end
+  endtask
+
+  // waiting
+  task automatic wait_credits(int needed, real timeout_ns);
+    real start;
+    start = now_ns();
+    while (env.credits < needed && !env.abort) begin
+      @(posedge clk_link);
+      if (now_ns() - start > timeout_ns) begin
+        env.fail($sformatf("%0d request credits after %0.0f ns, %0d needed", env.credits, timeout_ns, needed));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit mc_busy();
+    for (int c = 0; c < 4; c++)
+      if (env.mc[c].busy())
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int mc_descriptors();
+    int total = 0;
+    for (int c = 0; c < 4; c++)
+      total += env.mc[c].descriptors + env.mc[c].write_beats;
+    return total;
+  endfunction
+
+  task automatic wait_host_idle();
+    while ((env.plans.size() > 0 || env.host_busy || env.pend_data.size() > 0) && !env.abort)
+      @(negedge clk_link);
+  endtask
+
+  task automatic wait_answered(tb_request list [$], real timeout_ns);
+    real start;
+    bit open;
+    start = now_ns();
+    forever begin
+      open = 1'b0;
+      foreach (list[i])
+        if (!list[i].answered && !list[i].resp_optional && !list[i].cancelled)
+          open = 1'b1;
+      if (!open || env.abort)
+        return;
+      if (now_ns() - start > timeout_ns) begin
+        env.fail($sformatf("requests unanswered after %0.0f ns", timeout_ns));
+        foreach (list[i])
+          if (!list[i].answered && !list[i].resp_optional)
+            $display("    waiting: %s east %0b wd %0d rd %0b", list[i].describe(), list[i].east_seen,
+                     list[i].wd_beats, list[i].rd_returned);
+        return;
+      end
+      @(posedge clk_link);
+    end
+  endtask
+
+  // drain to idle
+  task automatic drain(int quiet_cycles, real timeout_ns);
+    real start;
+    int quiet;
+    int last_answered;
+    int last_east;
+    env.stream_stop = 1'b1;
+    start = now_ns();
+    forever begin
+      @(posedge clk_link);
+      if (env.abort)
+        return;
+      if (!env.link_in_reset && env.plans.size() == 0 && !env.host_busy && env.pend_data.size() == 0 &&
+          env.owed() == 0 && env.rd_wait.size() == 0 && !mc_busy())
+        break;
+      if (now_ns() - start > timeout_ns) begin
+        env.fail($sformatf("drain: %0d requests unanswered after %0.0f ns", env.owed(), timeout_ns));
+        env.list_owed(8);
+        env.stream_stop = 1'b0;
+        return;
+      end
+    end
+    quiet = 0;
+    last_answered = env.answered;
+    last_east = mc_descriptors();
+    while (quiet < quiet_cycles) begin
+      @(posedge clk_link);
+      if (env.abort)
+        return;
+      if (env.credits == REQUEST_CREDITS && env.answered == last_answered && mc_descriptors() == last_east &&
+          !mc_busy() && env.owed() == 0)
+        quiet++;
+      else
+        quiet = 0;
+      last_answered = env.answered;
+      last_east = mc_descriptors();
+      if (now_ns() - start > timeout_ns) begin
+        env.fail($sformatf("drain: %0d of %0d request credits back after %0.0f ns", env.credits,
+                           REQUEST_CREDITS, timeout_ns));
+        env.list_owed(8);
+        env.stream_stop = 1'b0;
+        return;
+      end
+    end
+    env.settle();
+    env.stream_stop = 1'b0;
+  endtask
+
+  // request traffic
+  task automatic stream(tb_stream_cfg cfg);
+    forever begin
+      @(posedge clk_link);
+      if (env.abort)
+        break;
+      if (env.link_in_reset || env.plans.size() >= 2)
+        continue;
+      if (!env.stream_plan(cfg)) begin
+        if ((env.stream_stop || (cfg.limit >= 0 && cfg.issued >= cfg.limit)) && env.pend_data.size() == 0)
+          break;
+        if (env.credits == 0)
+          env.hit("credits_exhausted");
+      end
+    end
+  endtask
+
+  task automatic send_batch(tb_request list [$]);
+    int index;
+    wait_credits(list.size(), 5000.0);
+    index = 0;
+    env.plan_begin();
+    while (index < list.size()) begin
+      if (env.plan_free() == 0) begin
+        env.plan_end();
+        env.plan_begin();
+      end
+      if (env.headers_allowed() < 1) begin
+        env.plan_data();
+      end else if (index + 1 < list.size() && env.headers_allowed() >= 2) begin
+        env.plan_header(list[index], list[index+1]);
+        index += 2;
+      end else begin
+        env.plan_header(list[index], null);
+        index++;
+      end
+    end
+    while (env.pend_data.size() > 0) begin
+      if (env.plan_free() == 0) begin
+        env.plan_end();
+        env.plan_begin();
+      end
+      env.plan_data();
+    end
+    env.plan_end();
+  endtask
+
+  function automatic tb_request read_to(int channel);
+    line_t line;
+    line = line_t'(env.rng.next());
+    line[1:0] = line[1:0] ^ 2'(chan_of(line)) ^ 2'(channel);
+    return env.new_request(1'b0, line, 1'b0, 4'(env.rng.range(0, 15)));
+  endfunction
+
+  function automatic tb_request write_to(int channel);
+    tb_request request;
+    request = read_to(channel);
+    request.write = 1'b1;
+    request.data = env.rng.line_data();
+    request.poison = env.rng.chance(10);
+    return request;
+  endfunction
+
+  function automatic tb_request same_line(tb_request other, bit write);
+    return env.new_request(write, other.line, write && env.rng.chance(10), 4'(env.rng.range(0, 15)));
+  endfunction
+
+  // throughput from the 10% to the 90% answer
+  task automatic throughput(string figure, tb_stream_cfg cfg, int total, real goal);
+    int base;
+    int first;
+    int last;
+    real rate;
+    real start;
+    base = env.answer_times.size();
+    cfg.limit = total;
+    cfg.issued = 0;
+    env.stream_stop = 1'b0;
+    fork
+      stream(cfg);
+    join_none
+    start = now_ns();
+    while (env.answer_times.size() < base + total * 9 / 10 && !env.abort) begin
+      @(posedge clk_link);
+      if (now_ns() - start > 20.0 * total) begin
+        env.fail($sformatf("%s: %0d of %0d requests answered", figure, env.answer_times.size() - base, total));
+        return;
+      end
+    end
+    if (env.abort)
+      return;
+    first = base + total / 10;
+    last = base + total * 9 / 10 - 1;
+    rate = real'(last - first) * 64.0 / (env.answer_times[last] - env.answer_times[first]);
+    $display("FIGURE %s %0.2f", figure, rate);
+    if (goal > 0.0 && rate < goal)
+      env.fail($sformatf("%s %0.2f GB/s, below %0.2f", figure, rate, goal));
+  endtask
+
+  function automatic real sustained_goal();
+    return SUSTAINED_GBPS * NOMINAL_LINK_NS / env.period_link;
+  endfunction
+
+  // ring accesses
+  task automatic ring_access(int hop, bit write, logic [11:0] addr, logic [31:0] wdata, tb_bias_event bias,
+                             output logic [31:0] rdata, output bit clean);
+    tb_ring_op op;
+    int link_resets;
+    int chan_resets;
+    op = new();
+    op.hop = hop;
+    op.write = write;
+    op.addr = addr;
+    op.wdata = wdata;
+    op.bias = bias;
+    link_resets = env.link_resets;
+    chan_resets = hop > 0 ? env.chan_resets[hop-1] : 0;
+    env.ring_ops.push_back(op);
+    while (!op.done && !env.abort)
+      @(posedge clk_ring);
+    rdata = op.rdata;
+    clean = !op.lost && env.link_resets == link_resets && !env.link_in_reset;
+    if (hop > 0)
+      clean = !op.lost && env.chan_resets[hop-1] == chan_resets && !env.chan_in_reset[hop-1];
+  endtask
+
+  task automatic ring_raw(int hop, bit write, logic [11:0] addr, logic [31:0] wdata, output tb_ring_op op);
+    op = new();
+    op.hop = hop;
+    op.write = write;
+    op.addr = addr;
+    op.wdata = wdata;
+    env.ring_ops.push_back(op);
+    while (!op.done && !env.abort)
+      @(posedge clk_ring);
+  endtask
+
+  // target in reset
+  task automatic ring_during_reset(int hop, logic [11:0] read_addr, logic [11:0] write_addr, string name);
+    tb_ring_op op;
+    ring_raw(hop, 1'b0, read_addr, '0, op);
+    if (op.lost || op.rdata !== 32'h0)
+      env.fail($sformatf("%s read during its reset: lost %0b data %h, expected 0", name, op.lost, op.rdata));
+    ring_raw(hop, 1'b1, write_addr, 32'h0000_0005, op);
+    if (op.lost || op.rdata !== 32'h0)
+      env.fail($sformatf("%s write during its reset: lost %0b data %h, expected 0", name, op.lost, op.rdata));
+    env.hit("ring_access_target_in_reset");
+  endtask
+
+  // implemented bits of each register
+  function automatic logic [31:0] reg_bits(int hop, logic [11:0] addr);
+    if (hop == 0 && addr == REG_BIAS_GRANULE)
+      return 32'h0000_7fff;
+    if (hop == 0 && addr == REG_BIAS_STATE)
+      return 32'h0000_0003;
+    if (hop == 0 && addr == REG_STATUS)
+      return 32'h0000_0003;
+    if (hop > 0 && addr == REG_SCHED_CTRL)
+      return 32'h0000_001f;
+    if (hop > 0 && addr == REG_DROPPED_READS)
+      return 32'h0000_ffff;
+    if (hop > 0 && addr == REG_QUEUE_LEVEL)
+      return 32'h0000_007f;
+    return 32'h0;
+  endfunction
+
+  task automatic reg_write(int hop, logic [11:0] addr, logic [31:0] value);
+    logic [31:0] rdata;
+    bit clean;
+    ring_access(hop, 1'b1, addr, value, null, rdata, clean);
+    if (!clean)
+      env.fail($sformatf("ring write to hop %0d address %h lost", hop, addr));
+    else if (rdata !== value && rdata !== (value & reg_bits(hop, addr)))
+      env.fail($sformatf("ring write to hop %0d address %h answered %h, not the written %h", hop, addr, rdata, value));
+  endtask
+
+  task automatic reg_read(int hop, logic [11:0] addr, output logic [31:0] value);
+    bit clean;
+    ring_access(hop, 1'b0, addr, '0, null, value, clean);
+    if (!clean)
+      env.fail($sformatf("ring read of hop %0d address %h lost", hop, addr));
+    if ($isunknown(value))
+      env.fail($sformatf("ring read of hop %0d address %h gave unknown bits %h", hop, addr, value));
+  endtask
+
+  task automatic reg_expect(int hop, logic [11:0] addr, logic [31:0] expected, string name);
+    logic [31:0] value;
+    reg_read(hop, addr, value);
+    if (value !== expected)
+      env.fail($sformatf("%s (hop %0d address %h) reads %h, expected %h", name, hop, addr, value, expected));
+  endtask
+
+  task automatic bias_write(int granule, logic [1:0] value, output tb_bias_event event_out, output bit clean);
+    tb_bias_event bias;
+    logic [31:0] rdata;
+    reg_write(0, REG_BIAS_GRANULE, 32'(granule));
+    bias = new();
+    bias.granule = granule;
+    bias.value = value;
+    env.bias_events[granule].push_back(bias);
+    ring_access(0, 1'b1, REG_BIAS_STATE, 32'(value), bias, rdata, clean);
+    if (clean) begin
+      bias.done = 1'b1;
+      bias.t_done = now_ns();
+    end
+    event_out = bias;
+  endtask
+
+  task automatic bias_read(int granule, output logic [1:0] value);
+    logic [31:0] rdata;
+    reg_write(0, REG_BIAS_GRANULE, 32'(granule));
+    reg_read(0, REG_BIAS_STATE, rdata);
+    if (rdata[31:2] != '0)
+      env.fail($sformatf("BIAS_STATE reads %h with bits above [1:0]", rdata));
+    value = rdata[1:0];
+  endtask
+
+  // read back a cut bias write
+  task automatic bias_settle(tb_bias_event bias, logic [1:0] earlier);
+    logic [1:0] value;
+    bias_read(bias.granule, value);
+    if (value == bias.value) begin
+      bias.done = 1'b1;
+      bias.t_done = now_ns();
+      env.hit("cut_bias_write_landed");
+    end else if (value == earlier) begin
+      for (int i = 0; i < env.bias_events[bias.granule].size(); i++)
+        if (env.bias_events[bias.granule][i] == bias) begin
+          env.bias_events[bias.granule].delete(i);
+          break;
+        end
+      env.hit("cut_bias_write_dropped");
+    end else begin
+      env.fail($sformatf("granule %h reads %0d after a cut write of %0d over %0d", bias.granule, value,
+                         bias.value, earlier));
+    end
+  endtask
+
+  function automatic logic [1:0] bias_now(int granule);
+    logic [1:0] value;
+    value = BIAS_HOST;
+    if (env.bias_events.exists(granule))
+      for (int i = 0; i < env.bias_events[granule].size(); i++)
+        if (env.bias_events[granule][i].done)
+          value = env.bias_events[granule][i].value;
+    return value;
+  endfunction
+
+  task automatic expect_idle_levels();
+    for (int c = 0; c < 4; c++)
+      reg_expect(c + 1, REG_QUEUE_LEVEL, 32'd0, $sformatf("ch%0d QUEUE_LEVEL when idle", c));
+  endtask
+
+  task automatic require(string bin, int minimum);
+    if (env.count(bin) < minimum)
+      env.fail($sformatf("case not reached: %s %0d times, %0d needed", bin, env.count(bin), minimum));
+  endtask
+
+  function automatic void mc_profile(int req_pct, int wd_pct, int gap_pct, int delay_min, int delay_max,
+                                     int poison_pct);
+    for (int c = 0; c < 4; c++) begin
+      env.mc_cfg[c].req_ready_pct = req_pct;
+      env.mc_cfg[c].wd_ready_pct = wd_pct;
+      env.mc_cfg[c].rd_gap_pct = gap_pct;
+      env.mc_cfg[c].rd_delay_min = delay_min;
+      env.mc_cfg[c].rd_delay_max = delay_max;
+      env.mc_cfg[c].poison_pct = poison_pct;
+    end
+  endfunction
+
+  // runs
+  task automatic test_workload();
+    tb_stream_cfg cfg;
+    mc_profile(92, 92, 10, 4, 24, 2);
+    env.tx_ready_pct = 97;
+    cfg = new();
+    cfg.read_pct = 62;
+    cfg.headers_min = 3;
+    cfg.headers_max = 4;
+    cfg.poison_pct = 5;
+    throughput("sustained_gbps", cfg, scaled(3000), sustained_goal());
+    drain(200, 20000.0);
+    require("rx_data_across_flits", 1);
+    require("tx_data_across_flits", 1);
+    require("east_req_stall", 1);
+  endtask
+
+  task automatic test_latency();
+    tb_request request;
+    tb_request list [$];
+    real request_bound;
+    real return_bound;
+    mc_profile(100, 100, 0, 0, 0, 0);
+    env.tx_ready_pct = 100;
+    env.worst_request_ns = 0.0;
+    env.worst_return_ns = 0.0;
+    env.latency_samples = 0;
+    env.return_samples = 0;
+    for (int i = 0; i < scaled(64); i++) begin
+      request = (i % 3 == 2) ? write_to(i % 4) : read_to(i % 4);
+      repeat (env.rng.range(0, 9))
+        @(posedge clk_link);
+      #(env.rng.range(0, 1175) * 1ps);
+      list.delete();
+      list.push_back(request);
+      send_batch(list);
+      wait_answered(list, 2000.0);
+      wait_credits(REQUEST_CREDITS, 2000.0);
+      if (env.abort)
+        return;
+    end
+    request_bound = 7.0 * env.period_link + 8.0 * CH_PERIOD_NS;
+    return_bound = 5.0 * CH_PERIOD_NS + 7.0 * env.period_link;
+    $display("FIGURE request_latency_ns %0.3f", env.worst_request_ns);
+    $display("FIGURE read_return_ns %0.3f", env.worst_return_ns);
+    env.note($sformatf("%0d request and %0d return samples, bounds %0.3f and %0.3f ns", env.latency_samples,
+                       env.return_samples, request_bound, return_bound));
+    if (env.latency_samples < scaled(64) || env.return_samples < scaled(64) * 2 / 3)
+      env.fail("latency run measured too few requests");
+    if (env.worst_request_ns > request_bound)
+      env.fail($sformatf("request latency %0.3f ns above %0.3f", env.worst_request_ns, request_bound));
+    if (env.worst_return_ns > return_bound)
+      env.fail($sformatf("read return %0.3f ns above %0.3f", env.worst_return_ns, return_bound));
+    drain(100, 5000.0);
+  endtask
+
+  task automatic test_allread();
+    tb_stream_cfg cfg;
+    mc_profile(100, 100, 0, 2, 10, 0);
+    env.tx_ready_pct = 100;
+    cfg = new();
+    cfg.read_pct = 100;
+    cfg.headers_min = 4;
+    cfg.headers_max = 6;
+    cfg.poison_pct = 0;
+    throughput("allread_gbps", cfg, scaled(2400), sustained_goal());
+    drain(200, 20000.0);
+    require("tx_data_across_flits", 1);
+  endtask
+
+  task automatic test_allwrite();
+    tb_stream_cfg cfg;
+    int beats;
+    real start;
+    real rate;
+    mc_profile(100, 100, 0, 2, 10, 0);
+    env.tx_ready_pct = 100;
+    cfg = new();
+    cfg.read_pct = 0;
+    cfg.headers_min = 3;
+    cfg.headers_max = 4;
+    cfg.data_first_pct = 70;
+    throughput("allwrite_gbps", cfg, scaled(2400), sustained_goal());
+    drain(200, 20000.0);
+
+    // one channel, accepted beats
+    cfg = new();
+    cfg.read_pct = 0;
+    cfg.headers_min = 3;
+    cfg.headers_max = 4;
+    cfg.chan_mask = 4'b0100;
+    cfg.limit = scaled(600);
+    env.stream_stop = 1'b0;
+    fork
+      stream(cfg);
+    join_none
+    while (cfg.issued < cfg.limit / 5 && !env.abort)
+      @(posedge clk_link);
+    beats = env.rx_beats;
+    start = now_ns();
+    while (cfg.issued < cfg.limit * 4 / 5 && !env.abort)
+      @(posedge clk_link);
+    rate = 100.0 * real'(env.rx_beats - beats) * env.period_link / (now_ns() - start);
+    $display("FIGURE onechannel_write_beat_pct %0.1f", rate);
+    env.note($sformatf("one channel: %0d beats accepted in %0.1f ns", env.rx_beats - beats, now_ns() - start));
+    drain(200, 20000.0);
+    require("rx_data_across_flits", 1);
+  endtask
+
+  task automatic test_ordering();
+    tb_request list [$];
+    tb_request first;
+    tb_stream_cfg cfg;
+    int channel;
+    int bank;
+    int rows [$];
+    logic [2:0] pattern;
+
+    // same-line triples, swept stall
+    mc_profile(100, 100, 0, 0, 6, 0);
+    for (int kind = 0; kind < 2; kind++) begin
+      pattern = kind == 0 ? 3'b101 : 3'b010;
+      for (int offset = 0; offset < 24; offset++) begin
+        channel = env.rng.range(0, 3);
+        list.delete();
+        first = pattern[0] ? write_to(channel) : read_to(channel);
+        list.push_back(first);
+        list.push_back(same_line(first, pattern[1]));
+        list.push_back(same_line(first, pattern[2]));
+        send_batch(list);
+        while (!first.sent && !env.abort)
+          @(negedge clk_link);
+        env.mc_cfg[channel].stall_at_ns = first.t_sent + 3.0 + real'(offset) * CH_PERIOD_NS * 0.75;
+        wait_answered(list, 2000.0);
+        if (env.abort)
+          return;
+      end
+    end
+    drain(50, 5000.0);
+    require("one_cycle_stall", 40);
+
+    // row changes at insertion
+    mc_profile(60, 80, 10, 0, 12, 0);
+    for (int round = 0; round < 4; round++) begin
+      cfg = new();
+      cfg.read_pct = 65;
+      cfg.headers_min = 3;
+      cfg.headers_max = 4;
+      cfg.chan_mask = 4'(1 << round);
+      cfg.bank = env.rng.range(0, 31);
+      cfg.rows.delete();
+      for (int r = 0; r < 3; r++)
+        cfg.rows.push_back(env.rng.range(0, 65535));
+      cfg.cols = 3;
+      cfg.limit = scaled(150);
+      env.stream_stop = 1'b0;
+      stream(cfg);
+      drain(50, 10000.0);
+    end
+
+    // starvation limit under row hits
+    mc_profile(100, 100, 0, 0, 4, 0);
+    channel = env.rng.range(0, 3);
+    bank = env.rng.range(0, 31);
+    rows.delete();
+    rows.push_back(env.rng.range(0, 65534));
+    rows.push_back(rows[0] + 1);
+    for (int round = 0; round < 3; round++) begin
+      int limit;
+      int passed;
+      tb_request miss;
+      tb_request hits [$];
+      limit = round == 0 ? SCHED_CTRL_RESET : (round == 1 ? 4 : 0);
+      reg_write(channel + 1, REG_SCHED_CTRL, 32'(limit));
+      list.delete();
+      list.push_back(env.new_request(1'b0, line_of(channel, rows[0], bank, 0), 1'b0, 4'h0));
+      send_batch(list);
+      wait_answered(list, 2000.0);
+
+      // older hits fill the east register and its skid while mc_req_ready is low
+      env.mc_cfg[channel].hold_req = 1'b1;
+      list.delete();
+      for (int i = 0; i < 4; i++)
+        list.push_back(env.new_request(1'b0, line_of(channel, rows[0], bank, 1 + i), 1'b0, 4'h1));
+      miss = env.new_request(1'b0, line_of(channel, rows[1], bank, 5), 1'b0, 4'h2);
+      list.push_back(miss);
+      hits.delete();
+      for (int i = 0; i < 24; i++) begin
+        hits.push_back(env.new_request(1'b0, line_of(channel, rows[0], bank, 6 + i), 1'b0, 4'h3));
+        list.push_back(hits[i]);
+      end
+      send_batch(list);
+      wait_host_idle();
+      #(200ns);
+      env.mc_cfg[channel].hold_req = 1'b0;
+      wait_answered(list, 5000.0);
+      passed = 0;
+      foreach (hits[i])
+        if (hits[i].t_east < miss.t_east)
+          passed++;
+      env.note($sformatf("ch%0d starvation limit %0d: %0d younger row hits passed the row miss", channel, limit,
+                         passed));
+      if (passed > limit)
+        env.fail($sformatf("%0d row hits passed the oldest row miss, limit %0d", passed, limit));
+      if (limit > 0 && passed == 0)
+        env.fail("no row hit passed the oldest row miss");
+      env.hit("starvation_limit");
+    end
+    reg_write(channel + 1, REG_SCHED_CTRL, 32'(SCHED_CTRL_RESET));
+    drain(50, 5000.0);
+
+    // write and read in the last slot
+    mc_profile(100, 100, 0, 0, 4, 0);
+    for (int i = 0; i < 8; i++) begin
+      list.delete();
+      first = write_to(i % 4);
+      list.push_back(first);
+      list.push_back(same_line(first, 1'b0));
+      wait_credits(4, 2000.0);
+      env.plan_begin();
+      if (i % 2 == 1) begin
+        list.push_back(read_to((i + 1) % 4));
+        list.push_back(read_to((i + 2) % 4));
+        env.plan_header(list[2], list[3]);
+      end
+      while (env.plan_free() > 1)
+        env.plan_empty();
+      env.plan_header(list[0], list[1]);
+      env.plan_end();
+      env.plan_begin();
+      for (int q = 0; q < 4; q++)
+        env.plan_data();
+      env.plan_end();
+      wait_answered(list, 2000.0);
+      env.hit("last_slot_write_read");
+    end
+    drain(100, 5000.0);
+    require("rx_data_across_flits", 8);
+  endtask
+
+  task automatic test_flow();
+    tb_stream_cfg cfg;
+    tb_request list [$];
+    int per_channel [4];
+    logic [31:0] level;
+
+    // controller back-pressure
+    mc_profile(40, 45, 50, 0, 40, 0);
+    env.tx_ready_pct = 100;
+    cfg = new();
+    cfg.headers_min = 3;
+    cfg.headers_max = 5;
+    cfg.empty_pct = 5;
+    cfg.limit = scaled(700);
+    stream(cfg);
+    drain(100, 20000.0);
+    require("east_req_stall", 20);
+    require("east_wd_stall", 20);
+
+    // link back-pressure
+    mc_profile(100, 100, 0, 0, 8, 0);
+    env.tx_ready_pct = 35;
+    cfg = new();
+    cfg.headers_min = 4;
+    cfg.headers_max = 6;
+    cfg.limit = scaled(600);
+    env.stream_stop = 1'b0;
+    fork
+      stream(cfg);
+    join_none
+    for (int hold = 0; hold < 4; hold++) begin
+      #(150ns);
+      env.tx_hold = 1'b1;
+      #(200ns);
+      env.tx_hold = 1'b0;
+    end
+    drain(100, 30000.0);
+    env.tx_ready_pct = 100;
+    if (env.tx_stall_cycles < 100)
+      env.fail($sformatf("link back-pressure reached only %0d response stall cycles", env.tx_stall_cycles));
+    if (env.rx_stall_cycles < 10)
+      env.fail($sformatf("only %0d request stall cycles seen", env.rx_stall_cycles));
+
+    // credits exhausted
+    for (int c = 0; c < 4; c++) begin
+      env.mc_cfg[c].hold_req = 1'b1;
+      per_channel[c] = 0;
+    end
+    list.delete();
+    for (int i = 0; i < REQUEST_CREDITS; i++) begin
+      list.push_back(env.rng.chance(70) ? read_to(env.rng.range(0, 3)) : write_to(env.rng.range(0, 3)));
+      per_channel[list[i].chan]++;
+    end
+    send_batch(list);
+    wait_host_idle();
+    #(600ns);
+    env.hit("credits_exhausted");
+    if (env.credits > 8)
+      env.fail($sformatf("%0d credits returned while every controller held mc_req_ready low", env.credits));
+    for (int c = 0; c < 4; c++) begin
+      reg_read(c + 1, REG_QUEUE_LEVEL, level);
+      if (int'(level) > per_channel[c] || int'(level) < per_channel[c] - 2)
+        env.fail($sformatf("ch%0d QUEUE_LEVEL %0d with %0d requests held", c, level, per_channel[c]));
+    end
+    for (int c = 0; c < 4; c++)
+      env.mc_cfg[c].hold_req = 1'b0;
+    wait_answered(list, 5000.0);
+    drain(100, 10000.0);
+
+    // eight headers ahead of data
+    for (int variant = 0; variant < 2; variant++) begin
+      list.delete();
+      for (int i = 0; i < 8; i++) begin
+        if (i == 0 || variant == 1)
+          list.push_back(write_to(env.rng.range(0, 3)));
+        else if (i % 2 == 0)
+          list.push_back(same_line(list[0], 1'b0));
+        else
+          list.push_back(read_to(env.rng.range(0, 3)));
+      end
+      wait_credits(8, 2000.0);
+      env.plan_begin();
+      for (int i = 0; i < 8; i += 2)
+        env.plan_header(list[i], list[i+1]);
+      env.plan_end();
+      env.hit("headers_ahead_8");
+      while (env.pend_data.size() > 0) begin
+        env.plan_begin();
+        while (env.plan_free() > 0 && env.pend_data.size() > 0)
+          env.plan_data();
+        env.plan_end();
+      end
+      wait_answered(list, 3000.0);
+    end
+    drain(100, 5000.0);
+    expect_idle_levels();
+  endtask
+
+  task automatic test_bias();
+    tb_stream_cfg cfg;
+    tb_bias_event bias;
+    bit clean;
+    int granule;
+    int neighbour [2];
+    logic [1:0] value;
+    logic [1:0] sequence_values [6];
+    logic [31:0] dropped [4];
+    logic [31:0] word;
+
+    // registers
+    reg_expect(0, REG_STATUS, 32'h3, "STATUS after reset");
+    reg_expect(0, 12'h00c, 32'h0, "unknown top register");
+    reg_write(0, 12'h00c, 32'h5a5a_1234);
+    reg_expect(0, 12'h00c, 32'h0, "unknown top register after a write");
+    for (int hop = 5; hop < 8; hop += 2) begin
+      tb_ring_op op;
+      op = new();
+      op.hop = hop;
+      op.write = hop == 5;
+      op.addr = 12'h123;
+      op.wdata = 32'hdead_beef;
+      op.passthrough = 1'b1;
+      env.ring_ops.push_back(op);
+      while (!op.done && !env.abort)
+        @(posedge clk_ring);
+      env.hit("ring_passthrough");
+    end
+    reg_write(0, REG_BIAS_GRANULE, 32'hffff_8123);
+    reg_expect(0, REG_BIAS_GRANULE, 32'h0000_0123, "BIAS_GRANULE");
+    for (int c = 0; c < 4; c++) begin
+      reg_expect(c + 1, REG_SCHED_CTRL, 32'(SCHED_CTRL_RESET), $sformatf("ch%0d SCHED_CTRL reset value", c));
+      reg_write(c + 1, REG_SCHED_CTRL, 32'hffff_ffe0 | 32'(c + 3));
+      reg_expect(c + 1, REG_SCHED_CTRL, 32'(c + 3), $sformatf("ch%0d SCHED_CTRL", c));
+      reg_expect(c + 1, 12'h00c, 32'h0, $sformatf("ch%0d unknown register", c));
+      reg_expect(c + 1, REG_QUEUE_LEVEL, 32'h0, $sformatf("ch%0d QUEUE_LEVEL when idle", c));
+      reg_read(c + 1, REG_DROPPED_READS, dropped[c]);
+    end
+
+    // stray read data
+    for (int c = 0; c < 4; c++) begin
+      env.mc_cfg[c].spurious_slot = (7 * c + 5) % 32;
+      while (env.mc_cfg[c].spurious_slot >= 0 || env.mc[c].busy())
+        @(posedge clk_ch[c]);
+      #(100ns);
+      word = dropped[c] >= 32'hfffe ? 32'hffff : dropped[c] + 2;
+      reg_expect(c + 1, REG_DROPPED_READS, word, $sformatf("ch%0d DROPPED_READS after two stray beats", c));
+    end
+
+    // poison and metadata
+    mc_profile(90, 90, 10, 0, 16, 15);
+    cfg = new();
+    cfg.read_pct = 55;
+    cfg.poison_pct = 30;
+    cfg.reuse_pct = 30;
+    cfg.limit = scaled(500);
+    env.stream_stop = 1'b0;
+    stream(cfg);
+    drain(100, 10000.0);
+
+    // bias writes under a stream
+    granule = env.rng.range(0, 32767);
+    neighbour[0] = granule ^ (1 << 10);
+    neighbour[1] = granule ^ (3 << 12);
+    bias_write(neighbour[0], 2'd2, bias, clean);
+    bias_write(neighbour[1], 2'd3, bias, clean);
+    sequence_values[0] = 2'd1;
+    sequence_values[1] = 2'd2;
+    sequence_values[2] = 2'd3;
+    sequence_values[3] = 2'd0;
+    sequence_values[4] = 2'd2;
+    sequence_values[5] = 2'd1;
+    mc_profile(95, 95, 5, 2, 12, 0);
+    cfg = new();
+    cfg.read_pct = 60;
+    cfg.headers_min = 3;
+    cfg.headers_max = 4;
+    cfg.granule = granule;
+    cfg.granule_pct = 100;
+    cfg.reuse_pct = 0;
+    env.stream_stop = 1'b0;
+    fork
+      stream(cfg);
+    join_none
+    #(300ns);
+    for (int step = 0; step < 6; step++) begin
+      bias_write(granule, sequence_values[step], bias, clean);
+      if (!clean)
+        env.fail("bias write lost");
+      #(200ns);
+    end
+    drain(100, 20000.0);
+    bias_read(granule, value);
+    if (value != sequence_values[5])
+      env.fail($sformatf("granule %h reads %0d, last written %0d", granule, value, sequence_values[5]));
+    bias_read(neighbour[0], value);
+    if (value != 2'd2)
+      env.fail($sformatf("neighbour granule %h reads %0d, written 2", neighbour[0], value));
+    bias_read(neighbour[1], value);
+    if (value != 2'd3)
+      env.fail($sformatf("neighbour granule %h reads %0d, written 3", neighbour[1], value));
+    env.bias_order_check();
+    require("bias_change_seen", 4);
+    require("poison_injected", 5);
+    require("poisoned_read", 5);
+    require("spurious_read", 4);
+    for (int c = 0; c < 4; c++)
+      reg_write(c + 1, REG_SCHED_CTRL, 32'(SCHED_CTRL_RESET));
+  endtask
+
+  task automatic test_reset_link();
+    tb_stream_cfg cfg;
+    tb_request old_reads [$];
+    tb_request list [$];
+    tb_request held_write;
+    tb_request later [$];
+    int channel;
+    bit open;
+    int returned;
+    logic [31:0] dropped [4];
+
+    // link reset in mid-traffic
+    mc_profile(90, 90, 10, 2, 20, 0);
+    for (int round = 0; round < 2; round++) begin
+      cfg = new();
+      cfg.headers_min = 3;
+      cfg.headers_max = 4;
+      env.stream_stop = 1'b0;
+      fork
+        stream(cfg);
+      join_none
+      #((300 + env.rng.range(0, 400)) * 1ns);
+      assert_resets(1'b1, 4'h0, 1'b0);
+      env.plan_begin();
+      env.plan_end();
+      #(RESET_NS * 1ns);
+      release_resets(1'b1, 4'h0, 1'b0);
+      env.hit("link_first_cycle_flit");
+      wait_credits(1, 3000.0);
+      #(400ns);
+      drain(100, 20000.0);
+    end
+    reg_expect(0, REG_STATUS, 32'h3, "STATUS after link reset");
+
+    // ring accesses during a link reset
+    reg_write(0, REG_BIAS_GRANULE, 32'h0000_1234);
+    assert_resets(1'b1, 4'h0, 1'b0);
+    ring_during_reset(0, REG_STATUS, REG_BIAS_GRANULE, "top node");
+    #(RESET_NS * 1ns);
+    release_resets(1'b1, 4'h0, 1'b0);
+    wait_link_ready();
+    reg_expect(0, REG_BIAS_GRANULE, 32'h0, "BIAS_GRANULE after link reset");
+    reg_expect(0, REG_STATUS, 32'h3, "STATUS after link reset");
+
+    for (int c = 0; c < 4; c++)
+      reg_read(c + 1, REG_DROPPED_READS, dropped[c]);
+
+    // reads held over a link reset
+    mc_profile(100, 100, 0, 0, 4, 0);
+    for (int c = 0; c < 4; c++)
+      env.mc_cfg[c].hold_reads = 1'b1;
+    old_reads.delete();
+    for (int i = 0; i < 24; i++)
+      old_reads.push_back(read_to(i % 4));
+    send_batch(old_reads);
+    for (int waited = 0; waited < 4000; waited++) begin
+      open = 1'b0;
+      foreach (old_reads[i])
+        if (!old_reads[i].east_seen)
+          open = 1'b1;
+      if (!open)
+        break;
+      @(posedge clk_link);
+    end
+    if (open)
+      env.fail("held reads did not all reach the controllers");
+    for (int c = 0; c < 4; c++)
+      env.mc_cfg[c].hold_reads = 1'b0;
+    pulse_resets(1'b1, 4'h0, 1'b0, RESET_NS);
+    wait_credits(REQUEST_CREDITS, 3000.0);
+    list.delete();
+    foreach (old_reads[i])
+      list.push_back(same_line(old_reads[i], 1'b0));
+    send_batch(list);
+    wait_answered(list, 5000.0);
+    for (int c = 0; c < 4; c++)
+      env.mc[c].release_held();
+    #(300ns);
+    drain(100, 5000.0);
+    for (int c = 0; c < 4; c++)
+      reg_expect(c + 1, REG_DROPPED_READS, dropped[c], $sformatf("ch%0d DROPPED_READS after flushed reads", c));
+
+    // read data waiting in the read buffer over a link reset
+    channel = env.rng.range(0, 3);
+    env.tx_hold = 1'b1;
+    list.delete();
+    for (int i = 0; i < 30; i++)
+      list.push_back(read_to(channel));
+    send_batch(list);
+    wait_host_idle();
+    returned = 0;
+    for (int quiet = 0; quiet < 200 && !env.abort; quiet++) begin
+      @(posedge clk_link);
+      open = 1'b0;
+      foreach (list[i])
+        if (list[i].rd_returned && !list[i].answered)
+          open = 1'b1;
+      if (env.mc[channel].read_beats != returned)
+        quiet = 0;
+      returned = env.mc[channel].read_beats;
+    end
+    if (!open)
+      env.fail("no read data waited in the read buffer at the link reset");
+    pulse_resets(1'b1, 4'h0, 1'b0, RESET_NS);
+    env.tx_hold = 1'b0;
+    wait_link_ready();
+    list.delete();
+    for (int i = 0; i < 32; i++)
+      list.push_back(read_to(channel));
+    send_batch(list);
+    wait_answered(list, 5000.0);
+    env.hit("buffered_reads_over_link_reset");
+    drain(100, 5000.0);
+
+    // write burst held over a link reset
+    channel = env.rng.range(0, 3);
+    env.mc_cfg[channel].hold_wd = 1'b1;
+    list.delete();
+    held_write = write_to(channel);
+    list.push_back(held_write);
+    list.push_back(same_line(held_write, 1'b0));
+    list.push_back(read_to((channel + 1) % 4));
+    send_batch(list);
+    while (!held_write.east_seen && !env.abort)
+      @(posedge clk_link);
+    #(20ns);
+    pulse_resets(1'b1, 4'h0, 1'b0, RESET_NS);
+    wait_credits(REQUEST_CREDITS, 3000.0);
+    later.delete();
+    later.push_back(read_to((channel + 2) % 4));
+    later.push_back(write_to((channel + 3) % 4));
+    later.push_back(same_line(held_write, 1'b1));
+    later.push_back(same_line(held_write, 1'b0));
+    later.push_back(read_to(channel));
+    send_batch(later);
+    #(400ns);
+    if (later[2].east_seen || later[3].east_seen || later[4].east_seen)
+      env.fail("requests after the link reset reached the controller ahead of the held write burst");
+    if (!later[0].answered || !later[1].answered)
+      env.fail("requests to other channels, ahead in header order, waited for the held write burst");
+    env.hit("held_burst_over_link_reset");
+    env.mc_cfg[channel].hold_wd = 1'b0;
+    wait_answered(later, 3000.0);
+    if (held_write.wd_beats != 2)
+      env.fail("the write burst held over the link reset did not finish");
+    drain(100, 5000.0);
+    require("link_reset_with_request_at_east", 24);
+  endtask
+
+  // Requests to a reset channel stop shortly before its reset, so that other channels stay busy through it.
+  // The link can still stall behind a kept request, so the release never waits for an idle host.
+  task automatic reset_with_access(bit link, logic [3:0] chans, bit ring, tb_stream_cfg cfg);
+    tb_request list [$];
+    tb_request read;
+    tb_plan plan;
+    tb_ring_op op;
+    real start;
+    int channel;
+    if (chans != 4'h0 && !link) begin
+      cfg.chan_mask = 4'hf & ~chans;
+      #(12ns);
+    end
+    start = now_ns();
+    assert_resets(link, chans, ring);
+    if (link) begin
+      env.plan_begin();
+      env.plan_end();
+    end
+    #((RESET_NS - 15.0) * 1ns);
+    env.stream_pause = 1'b1;
+
+    // first ring packet
+    op = null;
+    if (ring) begin
+      op = new();
+      op.hop = 0;
+      op.addr = link ? REG_BIAS_GRANULE : REG_STATUS;
+      forever begin
+        @(negedge clk_ring);
+        if (now_ns() + 0.5 * RING_PERIOD_NS + 2.0 >= start + RESET_NS)
+          break;
+      end
+      env.ring_early = 1'b1;
+      env.ring_ops.push_back(op);
+      @(posedge clk_ring);
+      #(2ns);
+    end else begin
+      while ((env.plans.size() > 0 || env.host_busy || env.pend_data.size() > 0) && now_ns() - start < RESET_NS - 2.0)
+        @(negedge clk_link);
+      while (now_ns() - start < RESET_NS - 2.0)
+        @(negedge clk_link);
+    end
+
+    // first request to the channel
+    plan = null;
+    read = null;
+    if (chans != 4'h0 && !link && env.credits >= 1 && env.pend_data.size() == 0 && env.plans.size() == 0 &&
+        !env.host_busy) begin
+      channel = 0;
+      while (!chans[channel])
+        channel++;
+      read = read_to(channel);
+      env.plan_begin();
+      env.plan_header(read, null);
+      env.plan_end();
+      plan = env.plans[env.plans.size() - 1];
+      while (env.presenting != plan && now_ns() - start < RESET_NS + 3.0 && !env.abort)
+        @(negedge clk_link);
+    end
+    release_resets(link, chans, ring);
+    if (link)
+      env.hit("link_first_cycle_flit");
+    if (plan != null && env.presenting == plan)
+      env.hit("chan_first_cycle_access");
+    cfg.chan_mask = 4'hf;
+    env.stream_pause = 1'b0;
+
+    if (read != null) begin
+      list.push_back(read);
+      wait_answered(list, 5000.0);
+    end
+    if (op != null) begin
+      while (!op.done && !env.abort)
+        @(posedge clk_ring);
+      if (op.lost)
+        env.fail("first ring access after a ring reset got no response");
+      else if (op.rdata !== (link ? 32'h0 : 32'h3))
+        env.fail($sformatf("first ring access after a ring reset reads %h", op.rdata));
+      env.hit("ring_first_cycle_access");
+    end
+  endtask
+
+  task automatic test_reset_chan();
+    tb_stream_cfg cfg;
+    tb_request list [$];
+    tb_request after [$];
+    tb_request first;
+    int channel;
+
+    // registers off their reset values
+    for (int c = 0; c < 4; c++) begin
+      reg_write(c + 1, REG_SCHED_CTRL, 32'd9);
+      env.mc_cfg[c].spurious_slot = 3 + c;
+      while (env.mc_cfg[c].spurious_slot >= 0 || env.mc[c].busy())
+        @(posedge clk_ch[c]);
+    end
+    #(50ns);
+    for (int c = 0; c < 4; c++)
+      reg_expect(c + 1, REG_DROPPED_READS, 32'd2, $sformatf("ch%0d DROPPED_READS after two stray beats", c));
+
+    // each channel reset in mid-traffic
+    mc_profile(90, 90, 10, 2, 20, 0);
+    cfg = new();
+    cfg.headers_min = 3;
+    cfg.headers_max = 4;
+    env.stream_stop = 1'b0;
+    fork
+      stream(cfg);
+    join_none
+    for (int c = 0; c < 4; c++) begin
+      #((200 + env.rng.range(0, 300)) * 1ns);
+      reset_with_access(1'b0, 4'(1 << c), 1'b0, cfg);
+    end
+    #(300ns);
+    drain(100, 20000.0);
+    for (int c = 0; c < 4; c++) begin
+      reg_expect(c + 1, REG_SCHED_CTRL, 32'(SCHED_CTRL_RESET), $sformatf("ch%0d SCHED_CTRL after its reset", c));
+      reg_expect(c + 1, REG_DROPPED_READS, 32'd0, $sformatf("ch%0d DROPPED_READS after its reset", c));
+      reg_expect(c + 1, REG_QUEUE_LEVEL, 32'd0, $sformatf("ch%0d QUEUE_LEVEL after its reset", c));
+    end
+
+    // ring accesses during a channel reset
+    channel = env.rng.range(0, 3);
+    assert_resets(1'b0, 4'(1 << channel), 1'b0);
+    ring_during_reset(channel + 1, REG_SCHED_CTRL, REG_SCHED_CTRL, $sformatf("u_chan%0d", channel));
+    #(RESET_NS * 1ns);
+    release_resets(1'b0, 4'(1 << channel), 1'b0);
+    reg_expect(channel + 1, REG_SCHED_CTRL, 32'(SCHED_CTRL_RESET), "SCHED_CTRL after a write during reset");
+
+    // reset swept over a read's return
+    mc_profile(100, 100, 0, 0, 0, 0);
+    env.tx_ready_pct = 50;
+    for (int offset = 0; offset < 16; offset++) begin
+      channel = offset % 4;
+      list.delete();
+      first = read_to(channel);
+      list.push_back(first);
+      list.push_back(read_to(channel));
+      list.push_back(read_to((channel + 1) % 4));
+      send_batch(list);
+      while (!first.rd_returned && !env.abort)
+        @(posedge clk_link);
+      repeat (offset)
+        @(posedge clk_link);
+      pulse_resets(1'b0, 4'(1 << channel), 1'b0, RESET_NS);
+      wait_answered(list, 3000.0);
+      drain(40, 5000.0);
+    end
+    env.tx_ready_pct = 100;
+
+    // reset swept over a write's arrival
+    mc_profile(100, 100, 0, 0, 4, 0);
+    for (int offset = 0; offset < 16; offset++) begin
+      channel = (offset + 1) % 4;
+      list.delete();
+      first = write_to(channel);
+      list.push_back(first);
+      list.push_back(same_line(first, 1'b0));
+      list.push_back(write_to((channel + 2) % 4));
+      send_batch(list);
+      while (!first.complete && !env.abort)
+        @(posedge clk_link);
+      repeat (offset / 2)
+        @(posedge clk_link);
+      if (offset % 2 == 1)
+        #(env.rng.range(100, 800) * 1ps);
+      pulse_resets(1'b0, 4'(1 << channel), 1'b0, RESET_NS);
+      after.delete();
+      after.push_back(same_line(first, 1'b0));
+      send_batch(after);
+      wait_answered(after, 3000.0);
+      drain(40, 5000.0);
+    end
+    require("chan_first_cycle_access", 3);
+    require("chan_reset_with_request", 16);
+    require("answered_after_reset", 1);
+    require("discarded_by_reset", 1);
+  endtask
+
+  task automatic test_reset_ring();
+    tb_stream_cfg cfg;
+    tb_bias_event bias;
+    tb_ring_op op;
+    logic [31:0] value;
+    logic [1:0] earlier;
+    logic [1:0] state;
+    bit clean;
+    int granule;
+    int neighbour;
+    int channel;
+    logic [31:0] old_ctrl;
+    logic [31:0] new_ctrl;
+    real start;
+
+    // ring reset in mid-traffic
+    mc_profile(90, 90, 10, 2, 20, 0);
+    cfg = new();
+    env.stream_stop = 1'b0;
+    fork
+      stream(cfg);
+    join_none
+    for (int round = 0; round < 3; round++) begin
+      op = new();
+      op.hop = round + 1;
+      op.addr = REG_QUEUE_LEVEL;
+      env.ring_ops.push_back(op);
+      while (!op.sent)
+        @(posedge clk_ring);
+      repeat (round)
+        @(posedge clk_ring);
+      #(3ns);
+      start = now_ns();
+      assert_resets(1'b0, 4'h0, 1'b1);
+      op = new();
+      op.hop = 0;
+      op.addr = REG_STATUS;
+      forever begin
+        @(negedge clk_ring);
+        if (now_ns() + 0.5 * RING_PERIOD_NS + 2.0 >= start + RESET_NS)
+          break;
+      end
+      env.ring_early = 1'b1;
+      env.ring_ops.push_back(op);
+      @(posedge clk_ring);
+      #(2ns);
+      release_resets(1'b0, 4'h0, 1'b1);
+      while (!op.done && !env.abort)
+        @(posedge clk_ring);
+      if (op.lost || op.rdata !== 32'h3)
+        env.fail($sformatf("first ring access after a ring reset: lost %0b data %h", op.lost, op.rdata));
+      env.hit("ring_first_cycle_access");
+    end
+    drain(100, 20000.0);
+
+    // ring reset over a bias write
+    granule = env.rng.range(0, 32767);
+    neighbour = granule ^ (5 << 10);
+    bias_write(neighbour, 2'd3, bias, clean);
+    for (int offset = 0; offset < 10; offset++) begin
+      earlier = 2'(offset % 3);
+      bias_write(granule, earlier, bias, clean);
+      reg_write(0, REG_BIAS_GRANULE, 32'(granule));
+      bias = new();
+      bias.granule = granule;
+      bias.value = earlier + 2'd1;
+      env.bias_events[granule].push_back(bias);
+      op = new();
+      op.hop = 0;
+      op.write = 1'b1;
+      op.addr = REG_BIAS_STATE;
+      op.wdata = 32'(bias.value);
+      op.bias = bias;
+      env.ring_ops.push_back(op);
+      while (!op.sent)
+        @(posedge clk_ring);
+      repeat (offset)
+        @(posedge clk_ring);
+      #(2ns);
+      pulse_resets(1'b0, 4'h0, 1'b1, RESET_NS);
+      if (op.done && !op.lost) begin
+        bias.done = 1'b1;
+        bias.t_done = op.t_done;
+      end else begin
+        reg_expect(0, REG_BIAS_GRANULE, 32'(granule), "BIAS_GRANULE kept over a ring reset");
+        bias_settle(bias, earlier);
+      end
+      bias_read(neighbour, state);
+      if (state != 2'd3)
+        env.fail($sformatf("neighbour granule %h reads %0d after a cut write, written 3", neighbour, state));
+    end
+    cfg = new();
+    cfg.granule = granule;
+    cfg.granule_pct = 100;
+    cfg.limit = scaled(60);
+    stream(cfg);
+    drain(100, 5000.0);
+
+    // ring reset over a register write
+    for (int offset = 0; offset < 10; offset++) begin
+      channel = offset % 4;
+      reg_read(channel + 1, REG_SCHED_CTRL, old_ctrl);
+      new_ctrl = 32'((old_ctrl + 7) % 32);
+      op = new();
+      op.hop = channel + 1;
+      op.write = 1'b1;
+      op.addr = REG_SCHED_CTRL;
+      op.wdata = new_ctrl;
+      env.ring_ops.push_back(op);
+      while (!op.sent)
+        @(posedge clk_ring);
+      repeat (offset)
+        @(posedge clk_ring);
+      #(2ns);
+      pulse_resets(1'b0, 4'h0, 1'b1, RESET_NS);
+      reg_read(channel + 1, REG_SCHED_CTRL, value);
+      if (value !== old_ctrl && value !== new_ctrl)
+        env.fail($sformatf("ch%0d SCHED_CTRL reads %h after a cut write of %h over %h", channel, value, new_ctrl,
+                           old_ctrl));
+      env.hit(value === new_ctrl ? "cut_register_write_landed" : "cut_register_write_dropped");
+    end
+    for (int c = 0; c < 4; c++)
+      reg_write(c + 1, REG_SCHED_CTRL, 32'(SCHED_CTRL_RESET));
+    require("ring_op_cut_by_reset", 10);
+  endtask
+
+  task automatic test_reset_all();
+    tb_stream_cfg cfg;
+    tb_request list [$];
+    tb_request first;
+    tb_ring_op op;
+    bit link;
+    logic [3:0] chans;
+    bit ring;
+    int channel;
+    int choice;
+
+    // resets alone and together
+    mc_profile(85, 85, 10, 0, 20, 3);
+    env.tx_ready_pct = 90;
+    for (int round = 0; round < 10; round++) begin
+      cfg = new();
+      cfg.headers_min = 2;
+      cfg.headers_max = 5;
+      cfg.empty_pct = 5;
+      env.stream_stop = 1'b0;
+      fork
+        stream(cfg);
+      join_none
+      op = new();
+      op.hop = env.rng.range(0, 4);
+      op.addr = 12'(4 * env.rng.range(0, 2));
+      env.ring_ops.push_back(op);
+      #((150 + env.rng.range(0, 250)) * 1ns);
+      #(env.rng.range(0, 999) * 1ps);
+      choice = round;
+      link = choice == 0 || choice >= 7;
+      chans = choice >= 1 && choice <= 4 ? 4'(1 << (choice - 1)) : 4'h0;
+      ring = choice == 5 || choice >= 7;
+      if (choice == 6 || choice >= 8)
+        chans = 4'(env.rng.range(1, 15));
+      if (choice == 7 || choice == 9)
+        chans = 4'hf;
+      if (choice == 9) begin
+        fork
+          pulse_resets(1'b1, 4'h0, 1'b0, RESET_NS);
+          begin
+            #(env.rng.range(0, 20000) * 1ps);
+            pulse_resets(1'b0, chans, 1'b0, RESET_NS);
+          end
+          begin
+            #(env.rng.range(0, 20000) * 1ps);
+            pulse_resets(1'b0, 4'h0, 1'b1, RESET_NS);
+          end
+        join
+      end else begin
+        reset_with_access(link, chans, ring, cfg);
+      end
+      env.hit($sformatf("reset_combination_%0d", choice));
+      #(300ns);
+      drain(60, 20000.0);
+    end
+
+    // all resets over each crossing cycle
+    mc_profile(100, 100, 0, 0, 0, 0);
+    env.tx_ready_pct = 100;
+    for (int offset = 0; offset < scaled(12); offset++) begin
+      channel = offset % 4;
+      list.delete();
+      first = read_to(channel);
+      list.push_back(first);
+      send_batch(list);
+      while (!first.sent && !env.abort)
+        @(posedge clk_link);
+      repeat (offset)
+        @(posedge clk_link);
+      pulse_resets(1'b1, 4'hf, 1'b1, RESET_NS);
+      wait_credits(REQUEST_CREDITS, 3000.0);
+      drain(20, 5000.0);
+    end
+    for (int offset = 0; offset < scaled(8); offset++) begin
+      channel = offset % 4;
+      list.delete();
+      first = read_to(channel);
+      list.push_back(first);
+      send_batch(list);
+      while (!first.rd_returned && !env.abort)
+        @(posedge clk_link);
+      repeat (offset)
+        @(posedge clk_ch[channel]);
+      pulse_resets(1'b1, 4'hf, 1'b1, RESET_NS);
+      wait_credits(REQUEST_CREDITS, 3000.0);
+      drain(20, 5000.0);
+    end
+
+    // one request to each channel
+    list.delete();
+    for (int c = 0; c < 4; c++)
+      list.push_back(c % 2 == 0 ? read_to(c) : write_to(c));
+    send_batch(list);
+    wait_answered(list, 3000.0);
+    drain(100, 5000.0);
+    reg_expect(0, REG_STATUS, 32'h3, "STATUS after resets");
+    expect_idle_levels();
+    require("link_first_cycle_flit", 3);
+    require("ring_first_cycle_access", 3);
+    require("chan_first_cycle_access", 3);
+  endtask
+
+  task automatic finish_run();
+    string cases;
+    cases = "";
+    foreach (env.cov[bin])
+      cases = {cases, $sformatf(" %s=%0d", bin, env.cov[bin])};
+    env.note($sformatf("requests %0d answered %0d, rx beats %0d, cases:%s", env.next_id, env.answered,
+                       env.rx_beats, cases));
+    if (env.errors == 0 && env.answered == 0)
+      env.fail("no request was answered");
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (env.errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+      return;
+    end
+    $display("BENCH FAIL (%0d errors)", env.errors);
+    $fatal(1, "BENCH FAIL");
+  endtask
+
+  initial begin
+    setup();
+    fork
+      begin
+        #(WATCHDOG_NS * 1ns);
+        env.fail($sformatf("watchdog: run %s still going at %0.0f ns", env.test, WATCHDOG_NS));
+        finish_run();
+      end
+      begin
+        forever begin
+          #(50ns);
+          if (env.abort)
+            finish_run();
+        end
+      end
+    join_none
+    start_up();
+    case (env.test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "allread": test_allread();
+      "allwrite": test_allwrite();
+      "ordering": test_ordering();
+      "flow": test_flow();
+      "bias": test_bias();
+      "reset_link": test_reset_link();
+      "reset_chan": test_reset_chan();
+      "reset_ring": test_reset_ring();
+      "reset_all": test_reset_all();
+      default: env.fail($sformatf("no run named %s", env.test));
+    endcase
+    finish_run();
+  end
+
+endmodule
