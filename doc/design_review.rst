@@ -6,9 +6,10 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding is a case
 that they worked step by step through the plan, and the plan was then changed
 as stated. Rows 1 to 11 are the first review's findings, and rows 12 to 15 the
-cases of the second review, all of which held. The runs named in the last
-column are those of the testbench, the protocol models and the flow, listed in
-*pavonite-mcfe specification*, section Verification.
+cases of the second review, all of which held. The last column names testbench
+runs, listed in *pavonite-mcfe specification*, section Verification, the
+models of *Protocol models*, and flow runs by their names in the run table
+(*Runs*). A check that has no run yet is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +45,8 @@ column are those of the testbench, the protocol models and the flow, listed in
        crossing's link half, so the host got the tag with 32 wrong bytes and
        poison clear.
      - high
-     - The packer commits a read only with both rows in its own line
-       register, and a channel reset drops only uncommitted reads.
+     - The packer commits a read only once both of its rows have left the
+       read buffer, and a channel reset drops only uncommitted reads.
      - reset_chan
    * - 4
      - A ring reset after the link side sampled a bias write still wrote the
@@ -77,9 +78,10 @@ column are those of the testbench, the protocol models and the flow, listed in
        pick grew by a gate level in a loop with no spare cycle.
      - medium
      - Depth set nearest the partition's cell estimate between the
-       credit-loop bound of 40 and the pick's slack at the slow corner, and
-       reported against the estimate.
-     - trial synthesis, placement of each level, workload
+       credit-loop bound of 39 and the pick's slack at the slow corner, and
+       reported against the estimate. Depth 48 gave 27,411 cells.
+     - trial synthesis of 2026-12-23, run 2026-12-23 first placement,
+       workload
    * - 8
      - The bias SRAM has no write mask, so a ring write is a read and a write.
        A stream inside one granule looks the SRAM up in every cycle, so a
@@ -91,8 +93,9 @@ column are those of the testbench, the protocol models and the flow, listed in
      - With a write's line read only at the pick, its last beat left at
        channel clock 10, over the request bound.
      - high
-     - Staging register loaded when the write enters the queue, and the bias
-       lookup made while the line is assembled.
+     - Staging register loaded when the partition takes the write, so that
+       its beats follow its descriptor at once. A write then takes at most
+       14.348 ns.
      - latency
    * - 10
      - At 217 x 282 um the top's cells and macros filled 59% of the area west
@@ -101,7 +104,7 @@ column are those of the testbench, the protocol models and the flow, listed in
      - high
      - Die derived from the partitions, channels, edge strips and the top at
        53%, and derived again from the first synthesis.
-     - utilization check
+     - floorplan check on the top's first floorplan, not yet run
    * - 11
      - The top's nets into macro inputs each need about 50 ps of hold, and
        delay cells on them would fill most of the top's hold-buffer cap.
@@ -109,7 +112,8 @@ column are those of the testbench, the protocol models and the flow, listed in
      - Each regfile shares leaf clock buffers with the registers that feed
        it, and the partition takes the hold of its ``wb_`` and ``rb_``
        outputs through minimum output delays.
-     - clock tree, hold-buffer report
+     - hold-buffer figure of the route reports, runs 2026-12-23 hold in func
+       only and 2026-12-23 first route for the partition, top not yet run
    * - 12
      - Write headers sent ahead of their data could hang the link input for
        good, with a buffer slot allocated at header arrival and the data

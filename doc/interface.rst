@@ -6,9 +6,9 @@ pavonite-mcfe ports and registers
 of the four channels on its east edge, the register ring and the scan ports.
 Each ``mcfe_chan`` partition has its controller port on its east edge and the
 port to its crossing unit in the top on its west edge. The flit formats, the
-address map, the bias states and the minimum reset length are given in
-*pavonite-mcfe specification*, and field positions are in the package
-``mcfe_pkg``.
+address map, the bias states, the pick rule of the scheduler and the minimum
+reset length are given in *pavonite-mcfe specification*, and field positions
+are in the package ``mcfe_pkg``.
 
 Handshakes
 ==========
@@ -215,16 +215,19 @@ Link port
 
 ``lnk_rx_sof`` is high on the first transferred beat of each request flit and
 low on the other three. The host may leave cycles without valid between the
-beats of a flit. The front end holds ``lnk_rx_ready`` low when it cannot take a
-beat, and the host must keep to its credits and to the header limit.
+beats of a flit. The front end holds ``lnk_rx_ready`` low in reset, until the
+bias table has been cleared after a link reset, and while its input register
+and its skid register both hold a beat. The host must keep to its credits and
+to the header limit.
 
 ``lnk_tx_valid`` is raised only for a flit that carries responses or credits.
 Once the first beat of a response flit has been transferred, the following
 three beats of that flit are presented with valid high in every cycle until
 each is transferred, and the host may stall any of them with ``lnk_tx_ready``.
 A read-data header is followed by its line's four data slots, as the flit
-format describes, and a read is committed to a flit only when the packer holds
-its whole line.
+format describes. The layout that the packer uses within that format is given
+in the specification, section Response flits. A read is committed to a flit
+only once its whole line has left the read buffer.
 
 Controller ports
 ----------------
@@ -254,17 +257,21 @@ Controller ports
      - Metadata from the request header
 
 A write's two data beats follow on ``chN_wd`` in the order of the write
-descriptors, and a write's beat 0 is never transferred before its descriptor,
-though it may be in the same cycle. Read descriptors and further write
-descriptors may be transferred before earlier writes' data has been taken.
+descriptors, and a write's beat 0 is never transferred before its descriptor.
+The partition presents beat 0 one channel clock after the descriptor's
+transfer at the earliest, but a controller must also accept it in the same
+cycle. Read descriptors and further write descriptors may be transferred
+before earlier writes' data has been taken, and ``chN_wd_valid`` may be low
+between any two beats.
 
 The controller keeps same-line requests in the order received and may return
 reads to different lines in any order. It returns a read's two beats as two
 consecutive transfers on ``chN_rd``, beat 0 first, each with the read's slot on
 ``chN_rd_tag``. The response is poisoned if ``chN_rd_poison`` is high on either
-beat. The front end holds ``chN_rd_ready`` high whenever the partition is out
-of reset, because every read has its buffer slot before its descriptor is
-sent.
+beat. ``chN_rd_ready`` may be low outside reset. The partition lowers it when
+its completion path is full, and the controller then holds the beat, as on
+any handshake. Every read has its buffer slot before its descriptor is sent,
+so no read waits for a slot.
 
 Partition ports
 ===============
@@ -312,7 +319,9 @@ to a flop or a macro, and every output comes from a flop.
      - out
      - 1
      - ch
-     - The partition takes the descriptor
+     - The partition takes the descriptor. Low in reset, while ``dq_flush``
+       is high, and once the queue, the input register and a descriptor in
+       transfer together reach ``QUEUE_DEPTH``
    * - ``dq_desc``
      - in
      - 57
@@ -322,7 +331,8 @@ to a flop or a macro, and every output comes from a flop.
      - in
      - 1
      - ch
-     - Level, high while the link domain is in reset or not yet restarted
+     - Level, high from a link reset until the crossing unit has received the
+       partition's flush marker
    * - ``wb_ren``
      - out
      - 1
@@ -397,8 +407,9 @@ to a flop or a macro, and every output comes from a flop.
      - out
      - 1
      - ch
-     - Level, ``dq_flush`` seen with no unissued entry and no write burst in
-       progress
+     - Level, ``dq_flush`` seen with the input register, the queue, the east
+       output register and its skid stage, the write jobs and the write-data
+       stage empty
    * - ``ring_in_valid``, ``ring_in_data``
      - in
      - 1, 49
@@ -461,11 +472,13 @@ to a flop or a macro, and every output comes from a flop.
    * - [29]
      - Poison of that read
 
-One word can carry a credit, a write completion and a read-ready flag at once.
-The partition sends a word only while it sees ``cr_ready`` high, and the margin
-of four words covers those already in the flops between the two sides. The side
-array is written at the pick of a read, before the read's descriptor leaves,
-and the read-ready word follows its data into the buffer.
+One word carries at most one credit, one write completion and one read-ready
+flag, and may carry all three at once. The partition sends a word only while
+it sees ``cr_ready`` high, and the margin of four words covers those already
+in the flops between the two sides. While ``dq_flush`` is high the partition
+sends no word. The side array is written at the pick of a read, before the
+read's descriptor leaves, and the read-ready word follows its data into the
+buffer.
 
 The partition allocates read slots at the pick and starts with all 32 free
 after its reset. The top allocates write-buffer slots, and a write's slot
@@ -502,15 +515,20 @@ node takes leaves on ``ring_out`` as a request with its hop reduced by five.
 
 The node that takes a request later sends the response into the ring in place
 of an idle cycle. The response has the response bit set, keeps the request's
-address and write bit, has hop 0 and carries the read data, or for a write the
-data that was written. The ring master keeps one request outstanding at a
-time.
+address and write bit, has hop 0 and carries the read data, or for a write
+the 32 data bits of the request as they were sent. The ring master keeps one
+request outstanding at a time. A node drops a request for itself that arrives
+while it still has an access in progress, which the master's rule avoids.
 
 A node reaches its registers in the target domain through a four-phase level
-handshake. If the target domain is in reset, the node answers with data 0 and
-a write has no effect. No bound is set on the response time, because an
-access to the bias table waits for the route pipeline and for a table clear in
-progress.
+handshake. While the target domain is in reset, the node answers an access
+with data 0, and a write has no effect. The node sees that reset through a
+two-stage synchronizer in ``clk_ring``. An access in progress when the reset
+begins is answered with data 0 or completes as usual, and the reset then
+clears what a write set. For up to three ring clocks after the target has
+left reset, an access can still be answered with data 0 and have no effect.
+No bound is set on the response time, because an access to the bias table
+waits for the route pipeline and for a table clear in progress.
 
 Registers
 =========
@@ -550,7 +568,8 @@ ring reset.
      - [1:0]
      - 0
      - Bit 0 is high once the table has been cleared after the last link
-       reset. Bit 1 is high while the link side may accept flits.
+       reset. Bit 1 is high once the link domain is ready for requests,
+       which is the same moment, so both bits read alike.
 
 .. list-table:: Partition nodes (hops 1 to 4, channel domain)
    :header-rows: 1
@@ -568,13 +587,16 @@ ring reset.
      - [4:0]
      - 16
      - Starvation limit, the number of consecutive picks that may pass over
-       the oldest ready entry
+       the oldest ready entry, 0 for strict age order
    * - 0x004
      - ``DROPPED_READS``
      - ro
      - [15:0]
      - 0
-     - Read-data beats received for unallocated slots, saturating at 65,535
+     - Read-data beats received for slots that were not waiting for data,
+       saturating at 65,535. Through either reset the front end leaves no
+       slot owed data that it no longer waits for, so a count above 0 shows
+       a controller fault.
    * - 0x008
      - ``QUEUE_LEVEL``
      - ro
@@ -612,7 +634,8 @@ each response. The front end does not check that tags are unique.
    * - Two writes to one line
      - Descriptors in header order, and data beats in descriptor order
    * - Requests to different lines, in one bank or not
-     - Order free, within the pick rule and the ``SCHED_CTRL`` limit
+     - Order free, within the pick rule and the ``SCHED_CTRL`` limit of the
+       specification, section Scheduler
    * - Two writes with the same write-buffer slot
      - The earlier write's second data beat is transferred before the later
        write's descriptor
@@ -621,7 +644,7 @@ each response. The front end does not check that tags are unique.
        before the later read's descriptor
    * - Slots across a reset of the channel
      - Both slot rules start afresh, since the controller is reset too
-   * - Read data whose tag names no allocated slot
+   * - Read data whose tag names a slot that is not waiting for data
      - Dropped, and ``DROPPED_READS`` counts each beat
    * - Read data of a read marked by a link flush
      - Dropped without counting
@@ -644,10 +667,19 @@ returns either state.
 Resets at the ports
 ===================
 
-No port accepts a transfer while the logic behind it is in reset, and every
-port driven by a domain in reset holds its valid and ready signals low. The
-first transfer after a reset is accepted in the first cycle in which the port
-shows ready again.
+Each reset pin is synchronized by two stages in every clock that it reaches.
+Counting the rising edges of a domain's clock after its pin falls, the domain
+still runs at the first two, so a transfer at those edges takes place as
+usual. Its registers are in reset from the third edge, and every valid and
+ready that the domain drives is low from that edge until the domain has left
+reset. The domain leaves reset at the third rising edge after the pin rises.
+An edge that comes within the setup and hold window of the pin's change may
+sample either value, and then each point comes one edge later.
+
+No port accepts a transfer while the logic behind it is in reset. A handshake
+port accepts its first transfer after a reset when its ready rises, at the
+first edge at which ready is high. The minimum length of every reset is given
+in the specification.
 
 Link reset
 ----------
@@ -656,20 +688,26 @@ During a link reset ``lnk_rx_ready`` and ``lnk_tx_valid`` are low, and ring
 accesses to the top node are answered with data 0. A request flit cut by the
 reset is discarded, and so is the rest of a response flit cut by it, which the
 host must discard too. No request accepted before the reset receives a
-response after it. A write accepted before the reset may have reached its
-controller or not, so its line holds either the old or the new data.
+response after it.
 
 The partitions are not reset. A descriptor already presented on ``chN_req``
-is transferred, and a write burst in progress on ``chN_wd`` finishes. Entries
-that a partition has not issued when the flush reaches it are discarded.
-``chN_rd_ready`` stays high, and the data of reads issued before the flush is
-taken and dropped.
+is transferred, and every write whose descriptor is transferred, before or
+after the reset, is followed by its two data beats. Entries that a partition
+has not issued when the flush reaches it are discarded. ``chN_rd_ready`` is
+high during the flush, and the data of reads issued before the flush is taken
+and dropped without counting.
+
+A write accepted before the reset may therefore be performed or lost, and its
+line holds either the old or the new data until the host writes it again. A
+write that is performed reaches its controller ahead of every request to its
+line that is accepted after the reset.
 
 After the reset, ``lnk_rx_ready`` rises once the bias table clear has
 finished (``STATUS`` bit 1). The host holds no credits from the reset until
-the front end returns them, and the credits may arrive before or after
-``lnk_rx_ready`` rises. A request for a channel whose partition has not yet
-finished its flush waits, and later requests wait behind it.
+the front end returns all 48 in its first response flit, which may come
+before or after ``lnk_rx_ready`` rises. A request for a channel whose
+partition has not yet finished its flush waits, and later requests wait behind
+it.
 
 Channel reset
 -------------
@@ -686,16 +724,24 @@ Between link resets every accepted request returns its credit exactly once,
 whether it is answered or not. A request of channel N that had not reached its
 FIFO is kept and is issued after the reset. Requests to other channels go on,
 except those behind a kept request of channel N in header order, which wait
-for it. After the reset ``chN_rd_ready`` is high and the
+for it. When the partition leaves reset, ``chN_rd_ready`` rises and the
 partition's registers hold their reset values.
+
+A write completion means that the write has left the front end on the east
+port, not that it has reached memory. A channel reset can lose a write whose
+completion the host already has, so after a channel reset the lines of that
+channel hold either their old or their new data until the host writes them
+again.
 
 Ring reset
 ----------
 
 During a ring reset ``ring_out_valid`` is low and packets on ``ring_in`` are
 ignored. An access in flight is performed once or not at all, and its response
-never leaves the ring. Register values are kept. After the reset the first
-packet on ``ring_in`` is taken.
+never leaves the ring. Register values are kept. The ring has no ready, and
+``ring_in`` is taken from the third rising edge of ``clk_ring`` after
+``rst_ring_n`` rises, the edge at which the ring leaves reset. A packet sent
+earlier is lost, so the ring master must wait that long.
 
 Resets together
 ---------------
