@@ -35,7 +35,9 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-synthesize
+# the inner stages guide the equivalence check
+file delete -force $::env(STAGES_DIR)
+synthesize -stages $::env(STAGES_DIR)
 
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt

@@ -1,4 +1,4 @@
-# command lines of synthesis and layout
+# command lines of synthesis, layout and equivalence
 
 THREADS ?= 6
 CPUS ?= 0-$(shell expr $(THREADS) - 1)
@@ -6,9 +6,13 @@ PIN = taskset -c $(CPUS)
 
 SYNTH_TIMEOUT ?= 3600
 LAYOUT_TIMEOUT ?= 7200
+EQCHECK_TIMEOUT ?= 3600
+EQCHECK_BUDGET ?= 3000
 
 SYNTH_TOOL = $(PIN) timeout $(SYNTH_TIMEOUT) gatesyn tools/synth.tcl
 LAYOUT_TOOL = $(PIN) timeout $(LAYOUT_TIMEOUT) laypnr -threads $(THREADS) -no_splash -exit
+REFERENCE_TOOL = $(PIN) timeout $(SYNTH_TIMEOUT) gatesyn ref --threads $(THREADS)
+EQCHECK_TOOL = $(PIN) timeout $(EQCHECK_TIMEOUT) eqcheck
 HOOK_DIR = tools/hooks
 
 tool-versions:
@@ -16,5 +20,44 @@ tool-versions:
 	@laypnr --version 2>&1 | head -1
 	@poppy --version 2>&1 | head -1
 	@eqcheck --version 2>&1 | head -1
+
+# The checker refuses paths through a symbolic link and inputs in its working folder, so it runs in the
+# real folder behind build/ with every input copied one folder below. Only exit 0 is a proof: 1 is a
+# difference and 2 no answer.
+define eqcheck_rules
+eqcheck-$(1): build/$(1)/eqcheck/proved
+
+build/$(1)/eqcheck/in/ref.v: build/$(1)/stamps/synth.sum
+	@mkdir -p $$(@D)
+	@echo "$(1): equivalence reference"
+	@$(REFERENCE_TOOL) --top $(1) $$(addprefix --lib ,$(SLOW_LIBS)) $$(addprefix --blackbox ,$(MACROS_$(1)) $(BLOCKS_$(1))) \
+		--remove-port $(SCAN_OUT_PORT) --findings $$@.findings -o $$@ $(call rtl_files,$(1)) \
+		> build/$(1)/logs/eqcheck_ref.log 2>&1 || (tail -20 build/$(1)/logs/eqcheck_ref.log; exit 1)
+
+build/$(1)/eqcheck/in/netlist.v: build/$(1)/$(EQ_STAGE).odb flow/stages/netlist.tcl
+	@mkdir -p $$(@D)
+	@echo "$(1): netlist of $(EQ_STAGE)"
+	@$$($(1)_env) STAGE=$(EQ_STAGE) IN_DB=$$< OUT_NETLIST=$$@ OUT_COMPARED=$$(@D)/compared.v \
+		DONT_USE_CELLS="$(DONT_USE_LAYOUT)" $(LAYOUT_TOOL) -log build/$(1)/logs/eqcheck_netlist.log \
+		flow/stages/netlist.tcl > /dev/null || (tail -20 build/$(1)/logs/eqcheck_netlist.log; exit 1)
+
+build/$(1)/eqcheck/job.yaml: build/$(1)/eqcheck/in/ref.v build/$(1)/eqcheck/in/netlist.v build/$(1)/synth.v tools/eqcheck_job.tcl designs/$(1).json
+	@rm -rf build/$(1)/eqcheck/in/stages
+	@cp -r build/$(1)/synth_stages build/$(1)/eqcheck/in/stages
+	@tclsh tools/eqcheck_job.tcl designs/$(1).json build/$(1)/eqcheck/in/ref.v.findings $(1) $(EQCHECK_BUDGET) $(THREADS) $(SCAN_ENABLE_PORT)=0 \
+		$$(realpath $(SLOW_LIBS) $(call macro_libs,$(1),slow)) > $$@
+
+build/$(1)/eqcheck/proved: build/$(1)/eqcheck/job.yaml
+	@rm -f $$@
+	@echo "$(1): equivalence of $(EQ_STAGE) with the RTL"
+	@cd $$(realpath build/$(1)/eqcheck) && $(EQCHECK_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+		status=$$$$?; tail -5 eqcheck.log; \
+		if [ $$$$status -ne 0 ]; then echo "$(1): equivalence not proved (exit $$$$status)"; exit 1; fi
+	@touch $$@
+
+.PHONY: eqcheck-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
 
 .PHONY: tool-versions
