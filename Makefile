@@ -12,14 +12,19 @@ corner_libs = $(foreach vt,$(VTS), \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 SLOW_LIBS = $(call corner_libs,SS)
+TYPICAL_LIBS = $(call corner_libs,TT)
+FAST_LIBS = $(call corner_libs,FF)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+CELL_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # DFFHQx4 has no scan twin, scan flops come in after the floorplan, and clock gates are only instantiated
 DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG*
 DONT_USE_SYNTH = $(DONT_USE_LAYOUT) SDF*
 
-# levels; a hardened partition stands in the top as a block with its own abstract and slow view
+# levels; a hardened partition stands in the top as a block with its own abstract and a view for each corner
 MACROS_mcfe_chan =
 MACROS_mcfe_top = fakeram_256x64 fakeregfile_64x64
 BLOCKS_mcfe_top = mcfe_chan
@@ -28,49 +33,99 @@ design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import jso
 RTL_FILES ?=
 rtl_files = $(if $(RTL_FILES),$(RTL_FILES),$(call design_files,$(1)))
 macro_lefs = $(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef) $(foreach b,$(BLOCKS_$(1)),build/$(b)/views/$(b).lef)
-macro_libs = $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) $(foreach b,$(BLOCKS_$(1)),build/$(b)/views/$(b)_slow.lib)
+macro_libs = $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) $(foreach b,$(BLOCKS_$(1)),build/$(b)/views/$(b)_$(2).lib)
+block_views = $(foreach b,$(BLOCKS_$(1)),build/$(b)/views/$(b).lef $(foreach c,$(VIEW_CORNERS),build/$(b)/views/$(b)_$(c).lib))
+block_gds = $(foreach b,$(BLOCKS_$(1)),build/$(b)/final.gds)
 
-STAGES = floorplan power_grid scan_swap global_place scan_stitch repair detail_place
+# The kit's regfile ships no layout, so its cell may stay empty in the merged GDS.
+GDS_ALLOW_EMPTY = fake.*
+
+# stages; CI runs the placement stages, and everything from the tree on is repaired and reported at both corners
+PLACE_STAGES = floorplan power_grid scan_swap global_place scan_stitch repair detail_place
+ROUTE_STAGES = clock_tree tree_repair global_route detail_route final
+STAGES = $(PLACE_STAGES) $(ROUTE_STAGES)
+stage_corners = $(if $(filter $(1),$(ROUTE_STAGES)),slow fast,slow)
 MODES = func shift
+VIEW_CORNERS = slow typical fast
+EQ_STAGE = detail_place
+SCAN_ENABLE_PORT = scan_en
+SCAN_OUT_PORT = scan_out
 
-.DEFAULT_GOAL := place-mcfe_chan
+# The pairs floorplan:synth power_grid:floorplan ... give each stage the one before it.
+stage_pairs = $(join $(STAGES),$(addprefix :,synth $(STAGES)))
+stage_before = $(patsubst $(1):%,%,$(filter $(1):%,$(stage_pairs)))
+stage_input = $(if $(filter synth,$(call stage_before,$(2))),build/$(1)/synth.v,build/$(1)/$(call stage_before,$(2)).odb)
+
+# sources of a stage: its own script, the level's part of it, and what every session reads
+STAGE_FILES_floorplan = pins.tcl
+stage_sources = flow/stages/$(2).tcl flow/stages/load.tcl flow/$(1)/settings.tcl constraints/$(1).sdc \
+	$(wildcard flow/$(1)/$(2).tcl tools/hooks/load.tcl tools/hooks/$(2).tcl) $(addprefix flow/$(1)/,$(STAGE_FILES_$(2)))
+report_sources = flow/stages/report.tcl flow/stages/image.tcl flow/stages/load.tcl flow/$(1)/settings.tcl \
+	constraints/$(1).sdc $(wildcard tools/hooks/load.tcl)
+
+# CI places the main partition and proves its netlist, and holds the other levels' netlists to their
+# constraints before layout.
+CI_LEVEL = mcfe_chan
+early_input = $(if $(filter $(1),$(CI_LEVEL)),build/$(1)/detail_place.def,build/$(1)/synth.v)
+
+.DEFAULT_GOAL := place-$(CI_LEVEL)
 
 include tools/tools.mk
 
 OPENROAD = $(PIN) timeout 600 openroad -no_splash -exit
+KLAYOUT = timeout 1200 klayout -zz
 
 export FLOW_HOME PLATFORM_DIR THREADS HOOK_DIR
 
-# synthesis, floorplan and placement of one level
+# A target is redone when the content of its sources changes, not their dates. Its stamp holds their
+# checksums and the settings that make passes on, and is written again only when these differ, so a
+# fresh checkout builds everything and an unchanged tree builds nothing.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# synthesis, placement, routing, views and sign-off of one level
 define level_rules
 $(1)_env = DESIGN=$(1) \
-	LIB_FILES="$(SLOW_LIBS) $(call macro_libs,$(1))" \
+	LIB_FILES="$(SLOW_LIBS) $(call macro_libs,$(1),slow)" \
+	LIB_FILES_SLOW="$(SLOW_LIBS) $(call macro_libs,$(1),slow)" \
+	LIB_FILES_TYPICAL="$(TYPICAL_LIBS) $(call macro_libs,$(1),typical)" \
+	LIB_FILES_FAST="$(FAST_LIBS) $(call macro_libs,$(1),fast)" \
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1))" \
+	RC_RULES=$(RC_RULES) \
 	SDC_FILE=constraints/$(1).sdc \
 	SYNTH_NETLIST=build/$(1)/synth.v \
 	REPORT_DIR=build/$(1)/reports
 
+build/$(1)/stamps/synth.sum: FORCE
+	$$(call stamp,designs/$(1).json $(call rtl_files,$(1)) constraints/$(1).sdc tools/synth.tcl,$$($(1)_env) $(MACROS_$(1)) $(BLOCKS_$(1)) $(KEEP_MODULES) $(DONT_USE_SYNTH))
+
+build/$(1)/stamps/report.sum: FORCE
+	$$(call stamp,$(call report_sources,$(1)),$$($(1)_env) $(DONT_USE_LAYOUT) $(MODES))
+
+build/$(1)/stamps/gds.sum: FORCE
+	$$(call stamp,flow/stages/gds_merge.py,$(TECH_LEF) $(CELL_LEFS) $(CELL_GDS) $(LAYER_MAP) $(GDS_ALLOW_EMPTY))
+
+build/$(1)/stamps/views.sum: FORCE
+	$$(call stamp,flow/stages/views.tcl flow/stages/abstract.tcl flow/stages/load.tcl flow/$(1)/settings.tcl constraints/$(1).sdc constraints/$(1)_views.sdc,$$($(1)_env))
+
 synth-$(1): build/$(1)/synth.v
 
-build/$(1)/synth.v: $(call rtl_files,$(1)) constraints/$(1).sdc tools/synth.tcl
+build/$(1)/synth.v: build/$(1)/stamps/synth.sum $(call block_views,$(1))
 	@mkdir -p build/$(1)/reports build/$(1)/logs
 	@echo "$(1): synthesis"
 	@$$($(1)_env) RTL_FILES="$(call rtl_files,$(1))" MACROS="$(MACROS_$(1)) $(BLOCKS_$(1))" KEEP_MODULES="$(KEEP_MODULES)" \
-		DONT_USE_CELLS="$(DONT_USE_SYNTH)" $(SYNTH_TOOL) > build/$(1)/logs/synth.log 2>&1 \
+		DONT_USE_CELLS="$(DONT_USE_SYNTH)" STAGES_DIR=build/$(1)/synth_stages $(SYNTH_TOOL) > build/$(1)/logs/synth.log 2>&1 \
 		|| (tail -20 build/$(1)/logs/synth.log; exit 1)
 	@grep -h "^cells\|^registers\|^area" build/$(1)/reports/synth_results.txt
 
-build/$(1)/floorplan.odb: build/$(1)/synth.v flow/$(1)/pins.tcl
-build/$(1)/power_grid.odb: build/$(1)/floorplan.odb
-build/$(1)/scan_swap.odb: build/$(1)/power_grid.odb
-build/$(1)/global_place.odb: build/$(1)/scan_swap.odb
-build/$(1)/scan_stitch.odb: build/$(1)/global_place.odb
-build/$(1)/repair.odb: build/$(1)/scan_stitch.odb
-build/$(1)/detail_place.odb: build/$(1)/repair.odb
+floorplan-$(1): build/$(1)/reports/power_grid.done build/$(1)/reports/scan_swap.done
 
-floorplan-$(1): build/$(1)/power_grid.odb build/$(1)/scan_swap.odb
-
-place-$(1): build/$(1)/detail_place.odb
+place-$(1): $(foreach stage,$(PLACE_STAGES),build/$(1)/reports/$(stage).done)
 	@tclsh checks/placement_reports.tcl build/$(1)/reports detail_place $(MODES)
 	@$$($(1)_env) CHECK_STAGE=floorplan CHECK_DEF=build/$(1)/power_grid.def $(OPENROAD) \
 		-log build/$(1)/logs/floorplan_check.log checks/floorplan_check.tcl > /dev/null \
@@ -80,32 +135,81 @@ place-$(1): build/$(1)/detail_place.odb
 		|| (grep "^FAIL" build/$(1)/logs/placed_check.log; tail -3 build/$(1)/logs/placed_check.log; exit 1)
 	@grep -h "^pass\|^info" build/$(1)/logs/placed_check.log
 
-early-$(1): build/$(1)/detail_place.def
-	signoff run signoff/$(1).toml --early build/$(1)/detail_place.def
+route-$(1): $(foreach stage,$(ROUTE_STAGES),build/$(1)/reports/$(stage).done) build/$(1)/final.gds
+	@tclsh checks/placement_reports.tcl build/$(1)/reports final $(MODES)
+	@tclsh checks/route_reports.tcl build/$(1)/reports $(MODES)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) early-$(1)
+early-$(1): $(call early_input,$(1))
+	signoff run signoff/$(1).toml --early $(call early_input,$(1))
+
+# GDS of the final DEF, with the cells' layouts merged in
+build/$(1)/final.gds: build/$(1)/final.def build/$(1)/stamps/gds.sum $(call block_gds,$(1))
+	@echo "$(1): gds"
+	@$(KLAYOUT) -r flow/stages/gds_merge.py -rd def_file=build/$(1)/final.def -rd out=$$@ \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1))" -rd gds="$(CELL_GDS) $(call block_gds,$(1))" \
+		-rd layer_map=$(LAYER_MAP) -rd allow_empty="$(GDS_ALLOW_EMPTY)" > build/$(1)/logs/gds.log 2>&1 \
+		|| (tail -20 build/$(1)/logs/gds.log; exit 1)
+	@grep -h "^gds" build/$(1)/logs/gds.log
+
+# Views come from the routed database once it exists, else from the placed one.
+$(1)_view_source = $$(if $$(wildcard build/$(1)/final.odb),final,detail_place)
+
+views-$(1): build/$(1)/views/$(1).lef $(foreach c,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(c).lib)
+
+build/$(1)/views/$(1).lef: build/$(1)/$$($(1)_view_source).odb build/$(1)/stamps/views.sum
+	@mkdir -p build/$(1)/views
+	@echo "$(1): abstract from $$($(1)_view_source)"
+	@$$($(1)_env) STAGE=$$($(1)_view_source) IN_DB=$$< OUT_LEF=$$@ DONT_USE_CELLS="$(DONT_USE_LAYOUT)" \
+		$(LAYOUT_TOOL) -log build/$(1)/logs/abstract.log flow/stages/abstract.tcl > /dev/null \
+		|| (tail -20 build/$(1)/logs/abstract.log; exit 1)
+
+build/$(1)/views/$(1)_%.lib: build/$(1)/$$($(1)_view_source).odb build/$(1)/stamps/views.sum
+	@mkdir -p build/$(1)/views
+	@echo "$(1): $$* view from $$($(1)_view_source)"
+	@$$($(1)_env) STAGE=$$($(1)_view_source) IN_DB=$$< CORNERS=$$* OUT_LIB=$$@ SDC_FILE=constraints/$(1)_views.sdc \
+		DONT_USE_CELLS="$(DONT_USE_LAYOUT)" $(LAYOUT_TOOL) -log build/$(1)/logs/view_$$*.log flow/stages/views.tcl > /dev/null \
+		|| (tail -20 build/$(1)/logs/view_$$*.log; exit 1)
+
+signoff-$(1): route-$(1)
+	signoff run signoff/$(1).toml
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) route-$(1) early-$(1) views-$(1) signoff-$(1)
 endef
 
-# one stage: its database and DEF, a report in each mode and a picture
-define stage_rule
-build/$(1)/$(2).odb: flow/stages/$(2).tcl flow/stages/load.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(2).tcl) constraints/$(1).sdc
-	@mkdir -p build/$(1)/reports build/$(1)/logs build/$(1)/images
+# one stage: its database and DEF, then a report in each mode and a picture
+define stage_rules
+build/$(1)/stamps/$(2).sum: FORCE
+	$$(call stamp,$(call stage_sources,$(1),$(2)),$$($(1)_env) $(DONT_USE_LAYOUT) $(call stage_corners,$(2)))
+
+build/$(1)/$(2).odb: build/$(1)/stamps/$(2).sum $(call stage_input,$(1),$(2))
+	@mkdir -p build/$(1)/reports build/$(1)/logs
 	@echo "$(1): $(2)"
-	@$$($(1)_env) STAGE=$(2) OUT_DB=$$@ DONT_USE_CELLS="$(DONT_USE_LAYOUT)" \
-		IN_DB=$$(filter %.odb,$$(filter-out $$@,$$^)) \
+	@$$($(1)_env) STAGE=$(2) CORNERS="$(call stage_corners,$(2))" OUT_DB=$$@ DONT_USE_CELLS="$(DONT_USE_LAYOUT)" \
+		IN_DB=$(filter %.odb,$(call stage_input,$(1),$(2))) \
 		$(LAYOUT_TOOL) -log build/$(1)/logs/$(2).log flow/stages/$(2).tcl > /dev/null \
 		|| (tail -20 build/$(1)/logs/$(2).log; exit 1)
-	@$(foreach mode,$(MODES),$$($(1)_env) STAGE=$(2) IN_DB=$$@ SIGNOFF_MODE=$(mode) \
-		DONT_USE_CELLS="$(DONT_USE_LAYOUT)" $(LAYOUT_TOOL) -log build/$(1)/reports/$(2)_$(mode).log \
-		flow/stages/report.tcl > /dev/null || (tail -20 build/$(1)/reports/$(2)_$(mode).log; exit 1);)
-	@$$($(1)_env) STAGE=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) \
-		-log build/$(1)/logs/$(2)_image.log flow/stages/image.tcl > /dev/null
 
 build/$(1)/$(2).def: build/$(1)/$(2).odb
+
+build/$(1)/reports/$(2).done: build/$(1)/$(2).odb build/$(1)/stamps/report.sum
+	@$(foreach mode,$(MODES),$$($(1)_env) STAGE=$(2) CORNERS="$(call stage_corners,$(2))" IN_DB=$$< SIGNOFF_MODE=$(mode) \
+		DONT_USE_CELLS="$(DONT_USE_LAYOUT)" $(LAYOUT_TOOL) -log build/$(1)/reports/$(2)_$(mode).log \
+		flow/stages/report.tcl > /dev/null || (tail -20 build/$(1)/reports/$(2)_$(mode).log; exit 1);)
+	@mkdir -p build/$(1)/images
+	@$$($(1)_env) STAGE=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) \
+		-log build/$(1)/logs/$(2)_image.log flow/stages/image.tcl > /dev/null
+	@touch $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+signoff: $(addprefix signoff-,$(LEVELS))
+
+ci: place-$(CI_LEVEL) eqcheck-$(CI_LEVEL) $(addprefix early-,$(LEVELS))
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench &&) true
 
 clean-%:
 	rm -rf build/$*
+
+.PHONY: FORCE signoff ci

@@ -44,7 +44,9 @@ set west_inputs [get_ports {dq_valid dq_desc[*] dq_flush wb_rdata[*] rb_free_val
 set west_outputs [get_ports {dq_ready rb_side_we rb_side_slot[*] rb_side_tag[*] cr_valid cr_word[*] cr_flush_done}]
 set regfile_outputs [get_ports {wb_ren wb_raddr[*] rb_we rb_waddr[*] rb_wdata[*]}]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# Chain 3 ends in the ring node's flops, so its output belongs to the ring clock.
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set ring_scan_output [get_ports {scan_out[3]}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 
@@ -93,6 +95,8 @@ set_input_delay {*}$ch_edge -max $scan_budget $scan_inputs
 set_input_delay {*}$ch_edge -min 0 $scan_inputs
 set_output_delay {*}$ch_edge -max $scan_budget $scan_outputs
 set_output_delay {*}$ch_edge -min 0 $scan_outputs
+set_output_delay {*}$ring_edge -max $ring_budget $ring_scan_output
+set_output_delay {*}$ring_edge -min 0 $ring_scan_output
 
 # register ring
 set_input_delay {*}$ring_edge -max $ring_budget $ring_inputs

@@ -1,10 +1,13 @@
 Runs
 ====
 
-Slack is setup at SS with the derates and uncertainty of the SDC, in ``func``, with ideal clocks and
-placement parasitics. Hold is before the clock tree, so its misses are those of the input ports at a
-minimum delay of 0 and are not yet repaired. Area is the standard-cell area without taps. No run has
-been routed, so overflow and DRC count are not measured.
+Slack is setup at SS with the derates and uncertainty of the SDC, in ``func``. Up to detailed
+placement the clocks are ideal and the wires placement estimates. From the clock tree on, hold is the
+worst of SS and FF in both modes, on placement estimates, global routes or extracted wires as the
+stage has them. Before the tree, hold misses are those of the input ports at a minimum delay of 0,
+which the flow repairs only after the tree. Area is the standard-cell area without taps and fill.
+Overflow counts global-route edges over their real capacity, and DRC the markers of the router's
+own check.
 
 =================================  =========  ======================  ========  ========  =========  ========  =====  ==========
 Run                                Level      Stage reached           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
@@ -12,9 +15,20 @@ Run                                Level      Stage reached           WNS (ps)  
 2026-12-23 hard keep-out strips    mcfe_chan  repair                  +62.6     0         -6.2       --        --     4,922.5
 2026-12-23 first placement         mcfe_chan  detailed placement      +83.1     0         -6.3       --        --     4,928.6
 2026-12-23 early sign-off          mcfe_chan  early sign-off          --        --        --         --        --     --
+2026-12-23 hold in func only       mcfe_chan  tree repair             +32.5     0         -90.1      --        --     5,268.3
+2026-12-23 RVT fillers only        mcfe_chan  detailed route          +61.6     0         +8.5       0         0      --
+2026-12-23 first route             mcfe_chan  GDS                     +75.1     0         +8.1       0         0      5,361.8
+2026-12-23 port buffers            mcfe_chan  GDS                     +57.8     0         +8.0       0         0      5,367.6
+2026-12-23 equivalence             mcfe_chan  detailed placement      --        --        --         --        --     --
+2026-12-23 sign-off                mcfe_chan  sign-off                +61.6     0         +7.6       0         0      5,367.6
+2026-12-23 ring scan output        mcfe_chan  sign-off, timing only   +65.3     0         +8.2       0         0      5,358.7
 =================================  =========  ======================  ========  ========  =========  ========  =====  ==========
 
 Records:
 
 - ``2026-12-23-chan-placement.rst``: the first two rows.
 - ``2026-12-23-chan-early.rst``: the early sign-off on the placed partition.
+- ``2026-12-23-chan-route.rst``: the clock tree, hold in both modes, fill and the first routes.
+- ``2026-12-23-chan-equivalence.rst``: the placed netlist against the RTL, and a netlist with one
+  cell changed.
+- ``2026-12-23-chan-signoff.rst``: sign-off of the routed partition.

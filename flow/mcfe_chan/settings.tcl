@@ -19,13 +19,37 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 
-# routing
+# routing; M1 carries only the cells' pins, and nothing goes above M5
 set signal_layers M2-M5
 set clock_layers M4-M5
+set route_layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
+set route_setup_allowance 30
+set route_time_limit 3600
+set antenna_diode ""
 
 # placement
 set place_density 0.65
 set port_max_slew 100
+
+# clock tree
+# The platform's clock wire estimate is 51 ohm/um, while the tree's upper wires run on M5 at 19.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+# aimed at the slow corner, so that the typical corner's 60 ps limit at clock pins holds with room
+set clock_max_slew 60
+
+# timing repair after the tree; shift times every clock on one waveform, so its crossings need hold too
+set hold_modes shift
+set setup_margin 10
+set hold_margin 10
+set hold_buffer_percent 20
+set hold_area_cap_pct 8
+
+# fill
+# each threshold needs its own fillers, whose implant matches the cells beside them
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # scan
 set scan_chains 4

@@ -1,13 +1,23 @@
 set design $::env(DESIGN)
 set stage $::env(STAGE)
+source flow/$design/settings.tcl
 
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+
+# One set of libraries for each corner. A session with several corners repairs and reports hold at all
+# of them, and setup at the slow one, which is named first.
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
 }
-source flow/$design/settings.tcl
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $::env(LIB_FILES_[string toupper $corner]) {
+        read_liberty -corner $corner $lib
+    }
+}
 
 proc run_hook {name} {
     set hook [file join $::env(HOOK_DIR) $name.tcl]
@@ -21,6 +31,81 @@ proc save_stage {} {
     write_def [file rootname $::env(OUT_DB)].def
 }
 
+# The database remembers that its clocks have a tree, so that every later session reads the SDC with
+# port budgets against the tree's mean arrival.
+proc mark_clock_tree {} {
+    set block [ord::get_db_block]
+    if {[odb::dbBoolProperty_find $block clock_tree_built] eq "NULL"} {
+        odb::dbBoolProperty_create $block clock_tree_built 1
+    }
+    set ::clock_tree_built 1
+}
+
+# A flow session times func and leaves the scan enable free of case analysis, so that its tree is built
+# and its paths are timed. A report names its mode and keeps that mode's constants.
+set session_mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set session_mode $::env(SIGNOFF_MODE)
+}
+proc read_constraints {} {
+    read_sdc -mode $::session_mode $::env(SDC_FILE)
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    if {![info exists ::env(SIGNOFF_MODE)]} {
+        foreach port $::flow_free_ports {
+            unset_case_analysis [get_ports $port]
+        }
+    }
+}
+
+# Further modes, with their own constants and a scene at each corner, so that a repair holds in all of
+# them. The session's own mode stays the mode of later commands.
+proc add_modes {modes} {
+    foreach mode $modes {
+        set ::env(SIGNOFF_MODE) $mode
+        read_sdc -mode $mode $::env(SDC_FILE)
+        unset ::env(SIGNOFF_MODE)
+        set_mode $mode
+        if {$::clock_tree_built} {
+            set_propagated_clock [all_clocks]
+        }
+        foreach corner $::corners {
+            define_scene ${mode}_$corner -mode $mode -liberty $::env(LIB_FILES_[string toupper $corner])
+        }
+        set_mode $::session_mode
+        puts "modes: $mode added, at [join $::corners {, }]"
+    }
+}
+
+# Routed stages leave their extracted SPEF beside the database, and each corner reads it. Otherwise the
+# wires are estimated from the global routes or from the placement.
+proc load_parasitics {} {
+    set spef [file rootname $::env(IN_DB)].spef
+    if {[file exists $spef]} {
+        foreach corner $::corners {
+            read_spef -corner $corner $spef
+        }
+        set ::parasitics extracted
+    } elseif {[file tail [file rootname $::env(IN_DB)]] eq "global_route"} {
+        estimate_parasitics -global_routing
+        set ::parasitics global_routes
+    } else {
+        estimate_parasitics -placement
+        set ::parasitics placement
+    }
+    puts "parasitics: $::parasitics"
+}
+
+# The router's own check prints its count but returns none, so the count is read from its message.
+proc router_violations {report} {
+    with_output_to_variable text { detailed_route -check_only -output_drc $report }
+    if {![regexp {Number of violations = (\d+)} $text -> count]} {
+        error "router check: no count of violations in its output"
+    }
+    return $count
+}
+
 # netlist for the first stage, the last database after that
 if {$::env(IN_DB) eq ""} {
     read_verilog $::env(SYNTH_NETLIST)
@@ -28,16 +113,13 @@ if {$::env(IN_DB) eq ""} {
 } else {
     read_db $::env(IN_DB)
 }
+set clock_tree_built [expr {[odb::dbBoolProperty_find [ord::get_db_block] clock_tree_built] ne "NULL"}]
 
-# A flow session leaves the scan enable free of case analysis, so that its tree is built and its paths
-# are timed. A report names its mode and keeps that mode's constants.
-read_sdc $::env(SDC_FILE)
-if {![info exists ::env(SIGNOFF_MODE)]} {
-    foreach port $flow_free_ports {
-        unset_case_analysis [get_ports $port]
-    }
-}
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists clock_wire_layer]} {
+    set_wire_rc -clock -layer $clock_wire_layer
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 run_hook load

@@ -18,6 +18,8 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set cell_area 0.0
 set tap_area 0.0
+set fill_area 0.0
+set slvt_cells 0
 set macro_area 0.0
 set placed 0
 set cells 0
@@ -27,9 +29,14 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + [area_um2 $master]}]
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP}} {
         set tap_area [expr {$tap_area + [area_um2 $master]}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        set fill_area [expr {$fill_area + [area_um2 $master]}]
     } else {
         set cell_area [expr {$cell_area + [area_um2 $master]}]
         incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt_cells
+        }
     }
     if {[$inst isPlaced]} {
         incr placed
@@ -40,6 +47,8 @@ metric core_area_um2 [format %.1f $core_area]
 metric cells $cells
 metric cell_area_um2 [format %.1f $cell_area]
 metric tap_area_um2 [format %.1f $tap_area]
+metric fill_area_um2 [format %.1f $fill_area]
+metric slvt_pct [format %.2f [expr {100.0 * $slvt_cells / max($cells, 1)}]]
 metric macro_area_um2 [format %.1f $macro_area]
 metric utilization_pct [format %.2f [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 set is_placed [expr {$placed == [llength [$block getInsts]]}]
@@ -111,7 +120,8 @@ if {$is_placed} {
         puts "check_placement: $message"
     }
     metric placement_faults $placement_faults
-    estimate_parasitics -placement
+    load_parasitics
+    puts "metric parasitics $parasitics"
 }
 
 # constraints: unconstrained endpoints, and every other finding of the timer's setup check
@@ -127,12 +137,72 @@ foreach {line count} [regexp -all -inline {There (?:are|is) (\d+) } $findings] {
 }
 metric setup_check_findings $total
 
-# timing at the slow corner, with the mode's constraints
+# setup at the slow corner, hold at every corner of the session, with the mode's constraints
 puts "== setup"
-metric setup_wns [format %.1f [worst_slack -max]]
-metric setup_tns [format %.1f [total_negative_slack -max]]
-report_checks -path_delay max -group_path_count 8 -sort_by_slack -fields {slew cap fanout} -digits 1
-report_tns -digits 1
+set slow [lindex $corners 0]
+metric setup_wns [format %.1f [worst_slack -max -corner $slow]]
+metric setup_tns [format %.1f [total_negative_slack -max -corner $slow]]
+report_checks -path_delay max -corner $slow -group_path_count 8 -sort_by_slack -fields {slew cap fanout} -digits 1
 puts "== hold"
-metric hold_wns [format %.1f [worst_slack -min]]
-report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1
+set hold_worst {}
+foreach corner $corners {
+    set slack [worst_slack -min -corner $corner]
+    metric hold_wns_$corner [format %.1f $slack]
+    metric hold_tns_$corner [format %.1f [total_negative_slack -min -corner $corner]]
+    lappend hold_worst $slack
+    report_checks -path_delay min -corner $corner -group_path_count 3 -sort_by_slack -digits 1
+}
+metric hold_wns [format %.1f [tcl::mathfunc::min {*}$hold_worst]]
+
+# The scan enable reaches every scan flop, so it must leave its port through a buffer tree.
+puts "== scan enable"
+set scan_net [[$block findBTerm $scan_enable] getNet]
+metric scan_enable_port_fanout [llength [$scan_net getITerms]]
+
+# clock tree: insertion and skew at every corner, and the hold buffers against the level's cap
+if {$clock_tree_built} {
+    puts "== clock tree"
+    foreach corner $corners {
+        foreach clock [all_clocks] {
+            set name [get_name $clock]
+            with_output_to_variable text { report_clock_latency -clock $name -corner $corner -digits 1 }
+            puts $text
+            if {![regexp {([\d.]+)\s+([\d.]+) latency\s+([\d.]+) skew} $text -> earliest latest spread]} {
+                error "report: no latency of $name at $corner"
+            }
+            metric clock_latency_${name}_$corner $latest
+            metric clock_skew_${name}_$corner $spread
+        }
+        report_clock_skew -corner $corner -digits 1
+    }
+
+    # hold repair names its cells hold*
+    puts "== hold buffers"
+    set hold_area 0.0
+    set hold_cells 0
+    foreach inst [$block getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            set hold_area [expr {$hold_area + [area_um2 [$inst getMaster]]}]
+            incr hold_cells
+        }
+    }
+    metric hold_cells $hold_cells
+    metric hold_area_um2 [format %.1f $hold_area]
+    metric hold_area_pct [format %.2f [expr {100.0 * $hold_area / $cell_area}]]
+    metric hold_area_cap_pct $hold_area_cap_pct
+}
+
+# routing, once the router has drawn the wires
+set wired 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        incr wired
+    }
+}
+if {$wired} {
+    puts "== routing"
+    metric wired_nets $wired
+    set drc_report $::env(REPORT_DIR)/${stage}_drc.rpt
+    metric router_violations [router_violations $drc_report]
+    metric wiring_faults [check_wiring]
+}
