@@ -3,6 +3,8 @@ module mcfe_async_fifo #(
   parameter int DEPTH = 8,
   localparam int ADDR_BITS = $clog2(DEPTH)
 ) (
+  input  logic               scan_en,
+
   input  logic               wr_clk,
   input  logic               wr_rst,
   input  logic               wr_peer_rst,
@@ -51,10 +53,25 @@ module mcfe_async_fifo #(
   assign write = wr_en && !wr_rst;
   assign wr_free = (ADDR_BITS + 1)'(DEPTH) - (wr_binary - to_binary(rd_gray_at_wr));
 
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      words[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic             fill;
+    logic             word_clk;
+    logic [WIDTH-1:0] value;
+
+    assign fill = write && wr_binary[ADDR_BITS-1:0] == ADDR_BITS'(i);
+
+    mcfe_clock_gate u_gate (
+      .clk        (wr_clk),
+      .enable     (fill),
+      .test_enable(scan_en),
+      .gclk       (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      value <= wr_data;
     end
+
+    assign words[i] = value;
   end
 
   // a pointer returns to zero only once the other side is seen in reset too,

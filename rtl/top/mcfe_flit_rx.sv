@@ -3,6 +3,7 @@ module mcfe_flit_rx
 (
   input  logic         clk_link,
   input  logic         rst_link,
+  input  logic         scan_en,
   input  logic         rx_enable,
 
   input  logic         lnk_rx_valid,
@@ -175,29 +176,50 @@ module mcfe_flit_rx
 
   always_ff @(posedge clk_link) begin
     if (head_free) begin
-      if (skid_valid) begin
-        head_data <= skid_data;
-        head_pending <= skid_pending;
-        head_data_slot <= skid_data_slot;
-        head_header_valid <= skid_header_valid;
-      end else begin
-        head_data <= lnk_rx_data;
-        head_pending <= in_pending;
-        head_data_slot <= in_data_slot;
-        head_header_valid <= in_header_valid;
-      end
+      head_pending <= skid_valid ? skid_pending : in_pending;
     end else begin
       head_pending <= head_pending & ~slot_take;
     end
   end
 
-  always_ff @(posedge clk_link) begin
-    if (beat_taken && (skid_valid || !head_free)) begin
-      skid_data <= lnk_rx_data;
-      skid_pending <= in_pending;
-      skid_data_slot <= in_data_slot;
-      skid_header_valid <= in_header_valid;
+  // input and skid banks
+  logic head_clk;
+  logic skid_load;
+  logic skid_clk;
+
+  mcfe_clock_gate u_head_gate (
+    .clk        (clk_link),
+    .enable     (head_free),
+    .test_enable(scan_en),
+    .gclk       (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (skid_valid) begin
+      head_data <= skid_data;
+      head_data_slot <= skid_data_slot;
+      head_header_valid <= skid_header_valid;
+    end else begin
+      head_data <= lnk_rx_data;
+      head_data_slot <= in_data_slot;
+      head_header_valid <= in_header_valid;
     end
+  end
+
+  assign skid_load = beat_taken && (skid_valid || !head_free);
+
+  mcfe_clock_gate u_skid_gate (
+    .clk        (clk_link),
+    .enable     (skid_load),
+    .test_enable(scan_en),
+    .gclk       (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= lnk_rx_data;
+    skid_pending <= in_pending;
+    skid_data_slot <= in_data_slot;
+    skid_header_valid <= in_header_valid;
   end
 
   // ready while the skid register will be empty
@@ -252,15 +274,29 @@ module mcfe_flit_rx
   assign fill_sum = {1'b0, fill_quarter} + data_taken;
   assign line_completes = fill_sum[2];
 
+  // line entries, one gate for each quarter
   logic [511:0] line_data [LINE_ENTRIES];
 
-  always_ff @(posedge clk_link) begin
-    for (int e = 0; e < LINE_ENTRIES; e++) begin
-      for (int q = 0; q < 4; q++) begin
-        if (quarter_write[q] && LINE_INDEX_BITS'(e) == (quarter_next_line[q] ? write_line_next : write_line)) begin
-          line_data[e][128*q +: 128] <= quarter_data[q];
-        end
+  for (genvar e = 0; e < LINE_ENTRIES; e++) begin : g_line
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      logic         fill;
+      logic         quarter_clk;
+      logic [127:0] value;
+
+      assign fill = quarter_write[q] && LINE_INDEX_BITS'(e) == (quarter_next_line[q] ? write_line_next : write_line);
+
+      mcfe_clock_gate u_gate (
+        .clk        (clk_link),
+        .enable     (fill),
+        .test_enable(scan_en),
+        .gclk       (quarter_clk)
+      );
+
+      always_ff @(posedge quarter_clk) begin
+        value <= quarter_data[q];
       end
+
+      assign line_data[e][128*q +: 128] = value;
     end
   end
 
@@ -302,14 +338,36 @@ module mcfe_flit_rx
     end
   end
 
-  always_ff @(posedge clk_link) begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+  // pushed headers have distinct offsets, so at most one of them selects an entry
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic        fill;
+    logic [51:0] word;
+    logic        entry_clk;
+    logic [51:0] value;
+
+    always_comb begin
+      fill = 1'b0;
+      word = '0;
       for (int k = 0; k < 8; k++) begin
         if (header_push[k] && queue_write + header_offset[k] == 3'(e)) begin
-          queue_data[e] <= head_data[64*k + 1 +: 52];
+          fill = 1'b1;
+          word = word | head_data[64*k + 1 +: 52];
         end
       end
     end
+
+    mcfe_clock_gate u_gate (
+      .clk        (clk_link),
+      .enable     (fill),
+      .test_enable(scan_en),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= word;
+    end
+
+    assign queue_data[e] = value;
   end
 
   // request serializer, in header order

@@ -3,6 +3,7 @@ module mcfe_flit_tx
 (
   input  logic          clk_link,
   input  logic          rst_link,
+  input  logic          scan_en,
 
   output logic          lnk_tx_valid,
   input  logic          lnk_tx_ready,
@@ -116,6 +117,7 @@ module mcfe_flit_tx
   logic                 skip_dropped;
   logic                 continuation;
   logic [LINE_REGS-1:0] continuation_line;
+  logic [LINE_REGS-1:0] flit_point;
   logic [7:0]           credits;
   logic                 advance;
   logic                 read_coming;
@@ -156,6 +158,11 @@ module mcfe_flit_tx
   logic [3:0]           fetch_grant;
   logic [3:0]           fetch_mask;
   logic [3:0]           start_channel;
+  logic [3:0]           early_read;
+  logic [3:0]           early_channel;
+  logic                 early_taken;
+  logic [1:0]           stage_channel;
+  logic                 fetch1_taken;
   logic                 line_taken;
   logic                 tail_releasing;
   logic [3:0]           taken_channel;
@@ -179,8 +186,30 @@ module mcfe_flit_tx
     start_channel = fetch_start ? fetch_grant : 4'd0;
   end
 
-  assign line_taken = fetch1_valid & !xr_chan_reset[fetch1_channel] & (((tail & ~busy) != '0) | (advance & tail_releasing));
-  assign taken_channel = line_taken ? (4'b0001 << fetch1_channel) : 4'd0;
+  // the crossing reads row 0 of a read in the clock that the read is taken here, unless this
+  // side drives the port, so such a read that starts at once takes its line register in the
+  // same clock; without a free one it starts as usual and row 0 is read again
+  assign early_read = read_new & ~flight_valid & ~tx_rb_ren;
+  assign early_channel = (!fetch1_valid && (tail & ~busy) != '0) ? (start_channel & early_read) : 4'd0;
+  assign early_taken = early_channel != 4'd0;
+  assign stage_channel = fetch1_valid ? fetch1_channel : fetch_winner;
+
+  assign fetch1_taken = fetch1_valid & !xr_chan_reset[fetch1_channel] & (((tail & ~busy) != '0) | (advance & tail_releasing));
+  assign line_taken = early_taken | fetch1_taken;
+
+  // an early read comes straight from the crossing, selected by the one-hot grant
+  logic [TAG_BITS-1:0] early_tag;
+  logic [4:0]          early_slot;
+
+  always_comb begin
+    early_tag = '0;
+    early_slot = '0;
+    for (int n = 0; n < 4; n++) begin
+      early_tag = early_tag | ({TAG_BITS{fetch_grant[n]}} & xr_tag[16*n +: 16]);
+      early_slot = early_slot | ({5{fetch_grant[n]}} & xr_slot[5*n +: 5]);
+    end
+  end
+  assign taken_channel = early_channel | (fetch1_taken ? (4'b0001 << fetch1_channel) : 4'd0);
   assign allocate = line_taken ? tail : '0;
 
   always_ff @(posedge clk_link) begin
@@ -323,7 +352,7 @@ module mcfe_flit_tx
       fetch3_valid <= 1'b0;
       tx_rb_ren <= 4'd0;
     end else begin
-      fetch1_valid <= fetch_start;
+      fetch1_valid <= fetch_start & !early_taken;
       fetch2_valid <= line_taken;
       fetch3_valid <= fetch2_valid;
       tx_rb_ren <= start_channel | taken_channel;
@@ -336,7 +365,7 @@ module mcfe_flit_tx
         if (flight_retry[n]) begin
           tx_rb_raddr[6*n +: 6] <= {flight_slot[n], 1'b0};
         end else begin
-          tx_rb_raddr[6*n +: 6] <= {event_valid[n] ? event_slot[n] : xr_slot[5*n +: 5], 1'b0};
+          tx_rb_raddr[6*n +: 6] <= {event_valid[n] ? event_slot[n] : xr_slot[5*n +: 5], early_channel[n]};
         end
       end else if (port_busy[n]) begin
         tx_rb_raddr[6*n] <= 1'b1;
@@ -346,11 +375,18 @@ module mcfe_flit_tx
 
   always_ff @(posedge clk_link) begin
     fetch1_channel <= fetch_winner;
-    fetch2_channel <= 4'b0001 << fetch1_channel;
     fetch2_line <= tail;
-    fetch2_tag <= flight_tag[fetch1_channel];
-    fetch2_poison <= flight_poison[fetch1_channel];
-    fetch2_slot <= flight_slot[fetch1_channel];
+    if (fetch1_valid) begin
+      fetch2_channel <= 4'b0001 << fetch1_channel;
+      fetch2_tag <= flight_tag[fetch1_channel];
+      fetch2_poison <= flight_poison[fetch1_channel];
+      fetch2_slot <= flight_slot[fetch1_channel];
+    end else begin
+      fetch2_channel <= fetch_grant;
+      fetch2_tag <= early_tag;
+      fetch2_poison <= (fetch_grant & xr_poison) != 4'd0;
+      fetch2_slot <= early_slot;
+    end
     fetch3_channel <= fetch2_channel;
     fetch3_line <= fetch2_line;
   end
@@ -367,15 +403,51 @@ module mcfe_flit_tx
     end
   end
 
-  always_ff @(posedge clk_link) begin
-    for (int e = 0; e < LINE_REGS; e++) begin
-      if (fetch2_valid && fetch2_line[e]) begin
-        line_row0[e] <= row0_bus;
-      end
-      if (fetch3_valid && fetch3_line[e]) begin
-        line_row1[e] <= row1_bus;
-      end
+  // line registers, one gate for each row; row 0 brings the read's tag along
+  for (genvar e = 0; e < LINE_REGS; e++) begin : g_line
+    logic                row0_fill;
+    logic                row0_clk;
+    logic [255:0]        row0;
+    logic [TAG_BITS-1:0] tag;
+    logic                poison;
+    logic [4:0]          slot;
+    logic                row1_fill;
+    logic                row1_clk;
+    logic [255:0]        row1;
+
+    assign row0_fill = fetch2_valid && fetch2_line[e];
+    assign row1_fill = fetch3_valid && fetch3_line[e];
+
+    mcfe_clock_gate u_row0_gate (
+      .clk        (clk_link),
+      .enable     (row0_fill),
+      .test_enable(scan_en),
+      .gclk       (row0_clk)
+    );
+
+    always_ff @(posedge row0_clk) begin
+      row0 <= row0_bus;
+      tag <= fetch2_tag;
+      poison <= fetch2_poison;
+      slot <= fetch2_slot;
     end
+
+    mcfe_clock_gate u_row1_gate (
+      .clk        (clk_link),
+      .enable     (row1_fill),
+      .test_enable(scan_en),
+      .gclk       (row1_clk)
+    );
+
+    always_ff @(posedge row1_clk) begin
+      row1 <= row1_bus;
+    end
+
+    assign line_row0[e] = row0;
+    assign line_tag[e] = tag;
+    assign line_poison[e] = poison;
+    assign line_slot[e] = slot;
+    assign line_row1[e] = row1;
   end
 
   // commit window: the next four line registers after the commit point
@@ -443,12 +515,18 @@ module mcfe_flit_tx
     if (advance && start_ready) begin
       flit_continuation <= continuation;
       flit_rows <= start_rows;
-      continuation_line <= window[3];
-      for (int j = 0; j < 4; j++) begin
-        flit_read[j] <= window[j];
-      end
+      flit_point <= commit_point;
     end
   end
+
+  // the flit's reads follow its commit point in ring order, and the last of them may continue
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      flit_read[j] = rotate(flit_point, j);
+    end
+  end
+
+  assign continuation_line = flit_read[3];
 
   // row sources of each half beat
   logic [LINE_REGS-1:0] half0_line;
@@ -571,11 +649,18 @@ module mcfe_flit_tx
     next_beat[511:256] = half1_valid ? half1_data : '0;
   end
 
-  always_ff @(posedge clk_link) begin
-    if (advance) begin
-      lnk_tx_sof <= !in_flit;
-      lnk_tx_data <= next_beat;
-    end
+  logic beat_clk;
+
+  mcfe_clock_gate u_beat_gate (
+    .clk        (clk_link),
+    .enable     (advance),
+    .test_enable(scan_en),
+    .gclk       (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    lnk_tx_sof <= !in_flit;
+    lnk_tx_data <= next_beat;
   end
 
   // returned credits as running counts, modulo 256, so that a flit start only copies one
@@ -659,12 +744,7 @@ module mcfe_flit_tx
   always_ff @(posedge clk_link) begin
     for (int e = 0; e < LINE_REGS; e++) begin
       if (allocate[e]) begin
-        line_channel[e] <= fetch1_channel;
-      end
-      if (fetch2_valid && fetch2_line[e]) begin
-        line_tag[e] <= fetch2_tag;
-        line_poison[e] <= fetch2_poison;
-        line_slot[e] <= fetch2_slot;
+        line_channel[e] <= stage_channel;
       end
     end
   end
@@ -710,11 +790,13 @@ module mcfe_flit_tx
     free_slot <= release_slot;
   end
 
-  // the slot counts only with its pulse
+  // the slot counts only with its pulse, so one register serves every channel
+  logic [4:0] free_slot_sent;
+
   always_ff @(posedge clk_link) begin
-    for (int n = 0; n < 4; n++) begin
-      tx_rb_free_slot[5*n +: 5] <= free_slot;
-    end
+    free_slot_sent <= free_slot;
   end
+
+  assign tx_rb_free_slot = {4{free_slot_sent}};
 
 endmodule

@@ -37,7 +37,6 @@ module mcfe_route
   logic [ROW_BITS-1:0]  row;
   logic [1:0]           lookup_sram;
   logic [7:0]           lookup_word;
-  logic [4:0]           lookup_field;
 
   assign line_address = rx_req_hdr[RQ_ADDR_LSB +: LINE_ADDR_BITS];
   assign channel = line_address[1:0] ^ line_address[7:6] ^ line_address[13:12] ^ line_address[19:18] ^ line_address[25:24];
@@ -47,7 +46,6 @@ module mcfe_route
   assign row = line_address[29:14];
   assign lookup_sram = line_address[16:15];
   assign lookup_word = line_address[24:17];
-  assign lookup_field = line_address[29:25];
 
   // table clear after link reset
   logic       clearing;
@@ -142,18 +140,20 @@ module mcfe_route
     end
   end
 
-  // a write returns the register's new value
+  // a write returns the register's new value, and no register reaches above bit 14
   always_ff @(posedge clk_link) begin
     if (ring_state == RING_IDLE && rg_valid) begin
       case (rg_addr)
-        ADDR_BIAS_GRANULE: rg_rdata <= {17'd0, rg_write ? rg_wdata[14:0] : bias_granule};
-        ADDR_STATUS: rg_rdata <= {30'd0, rx_enable, !clearing};
-        default: rg_rdata <= '0;
+        ADDR_BIAS_GRANULE: rg_rdata[14:0] <= rg_write ? rg_wdata[14:0] : bias_granule;
+        ADDR_STATUS: rg_rdata[14:0] <= {13'd0, rx_enable, !clearing};
+        default: rg_rdata[14:0] <= '0;
       endcase
     end else if (ring_state == RING_MODIFY) begin
-      rg_rdata <= {30'd0, ring_write ? ring_state_value : ring_field_value};
+      rg_rdata[14:0] <= {13'd0, ring_write ? ring_state_value : ring_field_value};
     end
   end
+
+  assign rg_rdata[31:15] = '0;
 
   // pipeline control
   logic lookup;
@@ -235,10 +235,12 @@ module mcfe_route
       stage_poison <= rx_req_hdr[RQ_POISON];
       stage_meta <= rx_req_hdr[RQ_META_LSB +: META_BITS];
       stage_tag <= rx_req_hdr[RQ_TAG_LSB +: TAG_BITS];
-      stage_sram <= lookup_sram;
-      stage_field <= lookup_field;
     end
   end
+
+  // the sram select and the field are row bits
+  assign stage_sram = stage_row[2:1];
+  assign stage_field = stage_row[15:11];
 
   // a stalled request keeps its own copy of the bias, because the sram output is read only in its first cycle
   assign stage_word = sram_rdata[stage_sram];

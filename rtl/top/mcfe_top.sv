@@ -206,6 +206,7 @@ module mcfe_top
   mcfe_flit_rx u_flit_rx (
     .clk_link    (clk_link),
     .rst_link    (rst_link),
+    .scan_en     (scan_en),
     .rx_enable   (rx_enable),
     .lnk_rx_valid(lnk_rx_valid),
     .lnk_rx_ready(lnk_rx_ready),
@@ -276,6 +277,7 @@ module mcfe_top
   mcfe_flit_tx u_flit_tx (
     .clk_link       (clk_link),
     .rst_link       (rst_link),
+    .scan_en        (scan_en),
     .lnk_tx_valid   (lnk_tx_valid),
     .lnk_tx_ready   (lnk_tx_ready),
     .lnk_tx_sof     (lnk_tx_sof),

@@ -193,6 +193,7 @@ module mcfe_xing
     .WIDTH(DQ_DESC_BITS),
     .DEPTH(8)
   ) u_desc_fifo (
+    .scan_en    (scan_en),
     .wr_clk     (clk_link),
     .wr_rst     (link_half_rst),
     .wr_peer_rst(chan_half_rst_at_link),
@@ -211,6 +212,7 @@ module mcfe_xing
     .WIDTH(CW_BITS),
     .DEPTH(8)
   ) u_completion_fifo (
+    .scan_en    (scan_en),
     .wr_clk     (clk_ch),
     .wr_rst     (chan_half_rst),
     .wr_peer_rst(link_half_rst_at_chan),
@@ -230,6 +232,7 @@ module mcfe_xing
     .WIDTH(SLOT_INDEX_BITS),
     .DEPTH(8)
   ) u_free_fifo (
+    .scan_en    (scan_en),
     .wr_clk     (clk_link),
     .wr_rst     (link_half_rst),
     .wr_peer_rst(chan_half_rst_at_link),
@@ -281,6 +284,7 @@ module mcfe_xing
 
   mcfe_xing_side u_side (
     .clk_ch    (clk_ch),
+    .scan_en   (scan_en),
     .write     (rb_side_we),
     .write_slot(rb_side_slot),
     .write_tag (rb_side_tag),
@@ -300,14 +304,22 @@ module mcfe_xing
     .rdata(wb_rdata)
   );
 
+  // row 0 of a read is read in the clock that the packer takes the read, unless the packer
+  // drives the port itself, and the packer expects the data then
+  logic       rb_read;
+  logic [5:0] rb_raddr;
+
+  assign rb_read = tx_rb_ren || (xr_valid && xr_ready && !xr_write);
+  assign rb_raddr = tx_rb_ren ? tx_rb_raddr : {xr_slot, 1'b0};
+
   mcfe_xing_buffer u_read_buffer (
     .wclk (clk_ch),
     .we   (rb_we),
     .waddr(rb_waddr),
     .wdata(rb_wdata),
     .rclk (clk_link),
-    .re   (tx_rb_ren),
-    .raddr(tx_rb_raddr),
+    .re   (rb_read),
+    .raddr(rb_raddr),
     .rdata(xr_rb_rdata)
   );
 
