@@ -206,8 +206,10 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 
 signoff: $(addprefix signoff-,$(LEVELS))
 
-ci: place-$(CI_LEVEL) eqcheck-$(CI_LEVEL) $(addprefix early-,$(LEVELS))
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench &&) true
+# the README's test command; mutants join the sources' checks once the bench passes
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+ci:
+	CI_SIGNOFF_CHECKS=$(CI_SIGNOFF_CHECKS) bash checks/ci.sh
 
 clean-%:
 	rm -rf build/$*

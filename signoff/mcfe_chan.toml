@@ -84,3 +84,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 3 passes from clk_ch to clk_ring"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_ch_n"]
+to = ["u_rst_ch.stages"]
+reason = "the channel reset pin is asynchronous and reaches only its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_rst_ring.stages"]
+reason = "the ring reset pin is asynchronous and reaches only its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_ch.stages[2]"]
+reason = "the ring side of the register node sees the channel domain's reset through its own synchronizer, so that it answers 0 while the target is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.request"]
+reason = "four-phase request and acknowledge levels of the register node"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_write", "u_ring_node.hold_wdata", "u_ring_node.hold_addr", "u_ring_node.acknowledge_data"]
+reason = "access words held stable by the four-phase handshake and taken only after the synchronized request or acknowledge changes"
