@@ -130,9 +130,9 @@ set_input_delay {*}$ring -min 0 $scan_inputs
 set_output_delay {*}$ring -max $scan_budget $scan_outputs
 set_output_delay {*}$ring -min 0 $scan_outputs
 if {$mode eq "func"} {
-  # scan data moves only in shift mode, against the 100 MHz tester clock; in
-  # functional mode the chains reach every domain, so their ports keep that period
-  set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  # scan data and the scan enable change only with the 100 MHz tester clock
+  # and reach registers of every domain, so their ports keep that period
+  set_max_delay 10000 -ignore_clock_latency -from $scan_inputs
   # same bound toward the scan outputs
   set_max_delay 10000 -ignore_clock_latency -to $scan_outputs
 }

@@ -22,6 +22,9 @@ Run                                Level      Stage reached           WNS (ps)  
 2026-12-23 equivalence             mcfe_chan  detailed placement      --        --        --         --        --     --
 2026-12-23 sign-off                mcfe_chan  sign-off                +61.6     0         +7.6       0         0      5,367.6
 2026-12-23 ring scan output        mcfe_chan  sign-off, timing only   +65.3     0         +8.2       0         0      5,358.7
+2026-12-24 scan enable at 941 ps   mcfe_top   detailed placement      -374.9    -59,200   +20.4      --        --     13,810.9
+2026-12-24 first placement         mcfe_top   detailed placement      +45.2     0         +21.8      --        --     14,202.7
+2026-12-24 clock tree trial        mcfe_top   tree repair             +0.3      0         +1.0       --        --     15,023.6
 =================================  =========  ======================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -32,3 +35,4 @@ Records:
 - ``2026-12-23-chan-equivalence.rst``: the placed netlist against the RTL, and a netlist with one
   cell changed.
 - ``2026-12-23-chan-signoff.rst``: sign-off of the routed partition.
+- ``2026-12-24-top-placement.rst``: the top's first placements and one run through the clock tree.

@@ -65,13 +65,17 @@ set clock_max_skew 40
 set clock_max_slew 60
 
 # timing repair after the tree
+# shift times all six clocks on one waveform, which makes every chain crossing
+# between domains a hold path to repair
+set hold_modes shift
 set setup_margin 10
 set hold_margin 10
 set hold_buffer_percent 20
 set hold_area_cap_pct 10
 
 # fill
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# the top mixes both thresholds, and each needs fillers of its own implant
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # scan
 set scan_chains 4
