@@ -96,7 +96,25 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {[um [$core dx]] * [um [$core dy]] - $block_area}]
+# the partitions, the channels between them and the strip east of them form one stack that
+# the top's own cells don't use
+set stack_area $block_area
+set stack {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $hard_blocks} continue
+    set box [$inst getBBox]
+    if {$stack eq ""} {
+        set stack [list [$box xMin] [$box yMin] [$box yMax]]
+    } else {
+        set stack [list [expr {min([lindex $stack 0], [$box xMin])}] [expr {min([lindex $stack 1], [$box yMin])}] \
+            [expr {max([lindex $stack 2], [$box yMax])}]]
+    }
+}
+if {$stack ne ""} {
+    lassign $stack stack_x stack_bottom stack_top
+    set stack_area [expr {[um [expr {[$core xMax] - $stack_x}]] * [um [expr {$stack_top - $stack_bottom}]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]] - $stack_area}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
 if {$check_stage eq "floorplan"} {
     if {abs($utilization - [dict get $target utilization]) > 0.5} {

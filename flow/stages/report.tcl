@@ -77,7 +77,7 @@ foreach inst $macros {
         lappend faults off_grid
     }
     foreach other $macros {
-        if {$other ne $inst && [$box overlaps [$other getBBox]]} {
+        if {$other ne $inst && [[$box getBox] overlaps [[$other getBBox] getBox]]} {
             lappend faults overlap
         }
     }
