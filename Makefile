@@ -215,3 +215,5 @@ clean-%:
 	rm -rf build/$*
 
 .PHONY: FORCE signoff ci
+
+include checks/signoff/checks.mk
