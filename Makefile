@@ -217,3 +217,9 @@ clean-%:
 .PHONY: FORCE signoff ci
 
 include checks/signoff/checks.mk
+
+# protocol models, outside CI
+model:
+	bash model/run.sh
+
+.PHONY: model
