@@ -4,12 +4,11 @@ module mcfe_reset_sync (
   output logic rst
 );
 
-  logic [2:0] stages;
+  logic first_stage;
 
   always_ff @(posedge clk) begin
-    stages <= {stages[1:0], ~rst_n_in};
+    first_stage <= ~rst_n_in;
+    rst <= first_stage;
   end
-
-  assign rst = stages[2];
 
 endmodule

@@ -17,49 +17,19 @@ module mcfe_flit_rx
   output logic [511:0] rx_req_line
 );
 
+  localparam int BEAT_HEADERS = 2 * SLOTS_PER_BEAT;
   localparam int QUEUE_DEPTH = 8;
-  localparam int LINE_ENTRIES = 3;
+  localparam int LINE_ENTRIES = 4;
   localparam int LINE_INDEX_BITS = $clog2(LINE_ENTRIES);
   localparam int LINE_COUNT_BITS = $clog2(LINE_ENTRIES + 1);
 
-  // slot types of an incoming beat
-  logic [29:0] flit_types;
+  // position of the next beat in its flit
+  logic        beat_taken;
   logic        in_flit;
   logic [1:0]  beat_index;
-  logic [1:0]  in_type [SLOTS_PER_BEAT];
-  logic [3:0]  in_data_slot;
-  logic [7:0]  in_header_valid;
-  logic [3:0]  in_pending;
-  logic        beat_taken;
+  logic [23:0] flit_types;
 
   assign beat_taken = lnk_rx_valid & lnk_rx_ready;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS_PER_BEAT; s++) begin
-      in_type[s] = SLOT_EMPTY;
-      if (lnk_rx_sof) begin
-        if (s != 0) begin
-          in_type[s] = lnk_rx_data[2*s-2 +: 2];
-        end
-      end else if (in_flit) begin
-        case (beat_index)
-          2'd1: in_type[s] = flit_types[2*(4+s)-2 +: 2];
-          2'd2: in_type[s] = flit_types[2*(8+s)-2 +: 2];
-          2'd3: in_type[s] = flit_types[2*(12+s)-2 +: 2];
-          default: in_type[s] = SLOT_EMPTY;
-        endcase
-      end
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < SLOTS_PER_BEAT; s++) begin
-      in_data_slot[s] = in_type[s] == SLOT_DATA;
-      in_header_valid[2*s] = (in_type[s] == SLOT_HEADER) & lnk_rx_data[128*s + RQ_VALID];
-      in_header_valid[2*s+1] = (in_type[s] == SLOT_HEADER) & lnk_rx_data[128*s + 64 + RQ_VALID];
-      in_pending[s] = in_data_slot[s] | in_header_valid[2*s] | in_header_valid[2*s+1];
-    end
-  end
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
@@ -76,113 +46,90 @@ module mcfe_flit_rx
     end
   end
 
-  // a first beat on offer means that every beat of the flit before has been taken
+  // types of slots 4 to 15; a first beat on offer means that every beat of the flit before has been taken
   always_ff @(posedge clk_link) begin
     if (lnk_rx_valid && lnk_rx_sof) begin
-      flit_types <= lnk_rx_data[29:0];
+      flit_types <= lnk_rx_data[29:6];
+    end
+  end
+
+  // Slots are decoded as the beat arrives and the result travels with it, because the next
+  // flit's header can replace flit_types while a beat still waits in the skid or input register.
+  logic [7:0] later_types;
+  logic [7:0] in_types;
+  logic [3:0] in_data_slot;
+  logic [7:0] in_header_valid;
+
+  always_comb begin
+    later_types = '0;
+    if (in_flit) begin
+      case (beat_index)
+        2'd1: later_types = flit_types[7:0];
+        2'd2: later_types = flit_types[15:8];
+        2'd3: later_types = flit_types[23:16];
+        default: later_types = '0;
+      endcase
+    end
+    if (lnk_rx_sof) begin
+      in_types = {lnk_rx_data[5:0], SLOT_EMPTY};
+    end else begin
+      in_types = later_types;
+    end
+    for (int s = 0; s < SLOTS_PER_BEAT; s++) begin
+      in_data_slot[s] = in_types[2*s +: 2] == SLOT_DATA;
+      in_header_valid[2*s] = in_types[2*s +: 2] == SLOT_HEADER && lnk_rx_data[128*s + RQ_VALID];
+      in_header_valid[2*s+1] = in_types[2*s +: 2] == SLOT_HEADER && lnk_rx_data[128*s + 64 + RQ_VALID];
     end
   end
 
   // input register and skid register
   logic         head_valid;
   logic [511:0] head_data;
-  logic [3:0]   head_pending;
-  logic [3:0]   head_data_slot;
-  logic [7:0]   head_header_valid;
+  logic [3:0]   data_slot;
+  logic [7:0]   header_valid;
   logic         skid_valid;
   logic [511:0] skid_data;
-  logic [3:0]   skid_pending;
   logic [3:0]   skid_data_slot;
   logic [7:0]   skid_header_valid;
+  logic         head_take;
+  logic         head_free;
+  logic         data_left;
+  logic         headers_left;
+  logic         data_take;
+  logic         header_take;
+  logic         skid_valid_next;
 
-  // line assembly state
-  logic [1:0]                 fill_quarter;
-  logic [LINE_INDEX_BITS-1:0] write_line;
-  logic [LINE_INDEX_BITS-1:0] write_line_next;
-  logic [LINE_INDEX_BITS-1:0] read_line;
-  logic [LINE_COUNT_BITS-1:0] lines_used;
-  logic [LINE_COUNT_BITS-1:0] lines_complete;
-  logic                       line_room;
-  logic [LINE_INDEX_BITS-1:0] held_line;
-  logic                       held_valid;
-  logic                       held_release;
-
-  // header queue state
-  logic [51:0]  queue_data [QUEUE_DEPTH];
-  logic [2:0]   queue_write;
-  logic [2:0]   queue_read;
-  logic [3:0]   queue_count;
-  logic [3:0]   queue_free;
-  logic [3:0]   queue_count_next;
-  logic [LINE_COUNT_BITS-1:0] lines_used_next;
-
-  assign write_line_next = (write_line == LINE_INDEX_BITS'(LINE_ENTRIES - 1)) ? '0 : write_line + 1'b1;
-
-  // slot decode of the input register, in slot order
-  logic [1:0] header_count [SLOTS_PER_BEAT];
-  logic [3:0] header_before [SLOTS_PER_BEAT];
-  logic [2:0] data_index [SLOTS_PER_BEAT];
-  logic [3:0] slot_ok;
-  logic [3:0] slot_take;
-  logic       head_done;
-  logic       head_free;
-
-  always_comb begin
-    logic [3:0] headers;
-    logic [2:0] index;
-    headers = 4'd0;
-    index = {1'b0, fill_quarter};
-    for (int s = 0; s < SLOTS_PER_BEAT; s++) begin
-      header_count[s] = {1'b0, head_pending[s] & head_header_valid[2*s]} + {1'b0, head_pending[s] & head_header_valid[2*s+1]};
-      header_before[s] = headers;
-      data_index[s] = index;
-      headers = headers + {2'b0, header_count[s]};
-      if (head_pending[s] && head_data_slot[s]) begin
-        index = index + 3'd1;
-      end
-    end
-  end
-
-  always_comb begin
-    logic good;
-    good = head_valid;
-    for (int s = 0; s < SLOTS_PER_BEAT; s++) begin
-      if (!head_pending[s]) begin
-        slot_ok[s] = 1'b1;
-      end else if (head_data_slot[s]) begin
-        slot_ok[s] = (data_index[s][1:0] != 2'd0) | line_room;
-      end else begin
-        slot_ok[s] = header_before[s] + {2'b0, header_count[s]} <= queue_free;
-      end
-      good = good & slot_ok[s];
-      slot_take[s] = head_pending[s] & good;
-    end
-  end
-
-  assign head_done = head_valid & ((head_pending & ~slot_take) == 4'd0);
-  assign head_free = !head_valid | head_done;
+  assign head_free = !head_valid | head_take;
+  assign skid_valid_next = head_free ? (skid_valid & beat_taken) : (skid_valid | beat_taken);
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       head_valid <= 1'b0;
+      data_left <= 1'b0;
+      headers_left <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (head_free) begin
-      head_valid <= skid_valid | beat_taken;
-      skid_valid <= skid_valid & beat_taken;
     end else begin
-      skid_valid <= skid_valid | beat_taken;
+      skid_valid <= skid_valid_next;
+      if (head_free) begin
+        head_valid <= skid_valid | beat_taken;
+        data_left <= 1'b1;
+        headers_left <= 1'b1;
+      end else begin
+        data_left <= data_left & !data_take;
+        headers_left <= headers_left & !header_take;
+      end
     end
   end
 
+  // ready while the skid register will be empty
   always_ff @(posedge clk_link) begin
-    if (head_free) begin
-      head_pending <= skid_valid ? skid_pending : in_pending;
+    if (rst_link) begin
+      lnk_rx_ready <= 1'b0;
     end else begin
-      head_pending <= head_pending & ~slot_take;
+      lnk_rx_ready <= rx_enable & !skid_valid_next;
     end
   end
 
-  // input and skid banks
   logic head_clk;
   logic skid_load;
   logic skid_clk;
@@ -197,12 +144,12 @@ module mcfe_flit_rx
   always_ff @(posedge head_clk) begin
     if (skid_valid) begin
       head_data <= skid_data;
-      head_data_slot <= skid_data_slot;
-      head_header_valid <= skid_header_valid;
+      data_slot <= skid_data_slot;
+      header_valid <= skid_header_valid;
     end else begin
       head_data <= lnk_rx_data;
-      head_data_slot <= in_data_slot;
-      head_header_valid <= in_header_valid;
+      data_slot <= in_data_slot;
+      header_valid <= in_header_valid;
     end
   end
 
@@ -217,64 +164,126 @@ module mcfe_flit_rx
 
   always_ff @(posedge skid_clk) begin
     skid_data <= lnk_rx_data;
-    skid_pending <= in_pending;
     skid_data_slot <= in_data_slot;
     skid_header_valid <= in_header_valid;
   end
 
-  // ready while the skid register will be empty
-  logic skid_valid_next;
-
-  assign skid_valid_next = head_free ? (skid_valid & beat_taken) : (skid_valid | beat_taken);
-
-  always_ff @(posedge clk_link) begin
-    if (rst_link) begin
-      lnk_rx_ready <= 1'b0;
-    end else begin
-      lnk_rx_ready <= rx_enable & !skid_valid_next;
-    end
-  end
-
-  // data slots into line quarters
-  logic [127:0] quarter_data [4];
-  logic [3:0]   quarter_write;
-  logic [3:0]   quarter_next_line;
-  logic [2:0]   data_taken;
-  logic [2:0]   fill_sum;
-  logic         line_completes;
-  logic         line_starts;
+  // valid headers before each header place, one-hot
+  logic [BEAT_HEADERS:0] headers_before [BEAT_HEADERS+1];
+  logic                  header_any;
 
   always_comb begin
-    data_taken = 3'd0;
-    line_starts = 1'b0;
-    for (int q = 0; q < 4; q++) begin
-      quarter_data[q] = '0;
-      quarter_write[q] = 1'b0;
-      quarter_next_line[q] = 1'b0;
-    end
-    for (int s = 0; s < SLOTS_PER_BEAT; s++) begin
-      if (slot_take[s] && head_data_slot[s]) begin
-        data_taken = data_taken + 3'd1;
-        if (data_index[s][1:0] == 2'd0) begin
-          line_starts = 1'b1;
-        end
-      end
-    end
-    for (int q = 0; q < 4; q++) begin
-      for (int s = 0; s < SLOTS_PER_BEAT; s++) begin
-        if (slot_take[s] && head_data_slot[s] && data_index[s][1:0] == 2'(q)) begin
-          quarter_data[q] = quarter_data[q] | head_data[128*s +: 128];
-          quarter_write[q] = 1'b1;
-          quarter_next_line[q] = data_index[s][2];
-        end
+    for (int k = 0; k <= BEAT_HEADERS; k++) begin
+      logic [BEAT_HEADERS-1:0] below;
+      below = header_valid & BEAT_HEADERS'((1 << k) - 1);
+      for (int j = 0; j <= BEAT_HEADERS; j++) begin
+        headers_before[k][j] = $countones(below) == j;
       end
     end
   end
 
-  assign fill_sum = {1'b0, fill_quarter} + data_taken;
-  assign line_completes = fill_sum[2];
+  assign header_any = header_valid != '0;
 
-  // line entries, one gate for each quarter
+  // data slots of the input register, in slot order
+  logic [1:0] data_offset [SLOTS_PER_BEAT];
+  logic [1:0] data_count;
+  logic       data_any;
+  logic       data_two;
+  logic       data_three;
+  logic       data_four;
+
+  always_comb begin
+    data_count = 2'd0;
+    for (int s = 0; s < SLOTS_PER_BEAT; s++) begin
+      data_offset[s] = data_count;
+      data_count = data_count + {1'b0, data_slot[s]};
+    end
+  end
+
+  assign data_any = data_slot != 4'd0;
+  assign data_two = (data_slot[0] & (data_slot[1] | data_slot[2] | data_slot[3])) | (data_slot[1] & (data_slot[2] | data_slot[3])) | (data_slot[2] & data_slot[3]);
+  assign data_three = (data_slot[0] & data_slot[1] & (data_slot[2] | data_slot[3])) | (data_slot[2] & data_slot[3] & (data_slot[0] | data_slot[1]));
+  assign data_four = data_slot == 4'hf;
+
+  // line and header room for the input register
+  logic [1:0] fill_quarter;
+  logic       line_starts;
+  logic       line_ends;
+  logic       line_completes;
+  logic       line_room;
+  logic       stage_valid;
+  logic       stage_drain;
+
+  always_comb begin
+    case (fill_quarter)
+      2'd0: begin
+        line_starts = data_any;
+        line_ends = data_four;
+      end
+      2'd1: begin
+        line_starts = data_four;
+        line_ends = data_three;
+      end
+      2'd2: begin
+        line_starts = data_three;
+        line_ends = data_two;
+      end
+      default: begin
+        line_starts = data_two;
+        line_ends = data_any;
+      end
+    endcase
+  end
+
+  // The data slots and the headers of a beat are taken apart, and the beat is done once both
+  // are. Data slots that go ahead of a header of their own beat only fill lines earlier.
+  assign data_take = head_valid && data_left && (!line_starts || line_room);
+  assign header_take = head_valid && headers_left && (!header_any || !stage_valid || stage_drain);
+  assign head_take = head_valid && (!data_left || data_take) && (!headers_left || header_take);
+  assign line_completes = data_take & line_ends;
+
+  // data slots into line quarters, packed in slot order and turned to the fill place
+  logic [LINE_INDEX_BITS-1:0] write_line;
+  logic [LINE_INDEX_BITS-1:0] write_line_next;
+  logic [127:0]               packed_data [SLOTS_PER_BEAT];
+  logic [127:0]               quarter_data [4];
+  logic [3:0]                 quarter_write;
+  logic [3:0]                 quarter_next_line;
+  logic [3:0]                 quarter_allowed;
+
+  assign write_line_next = (write_line == LINE_INDEX_BITS'(LINE_ENTRIES - 1)) ? '0 : write_line + 1'b1;
+
+  always_comb begin
+    for (int c = 0; c < SLOTS_PER_BEAT; c++) begin
+      packed_data[c] = '0;
+      for (int s = c; s < SLOTS_PER_BEAT; s++) begin
+        if (data_slot[s] && data_offset[s] == 2'(c)) begin
+          packed_data[c] = packed_data[c] | head_data[128*s +: 128];
+        end
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      logic [1:0] order;
+      order = 2'(q) - fill_quarter;
+      quarter_data[q] = packed_data[order];
+      quarter_next_line[q] = 2'(q) < fill_quarter;
+      case (order)
+        2'd0: quarter_write[q] = data_any;
+        2'd1: quarter_write[q] = data_two;
+        2'd2: quarter_write[q] = data_three;
+        default: quarter_write[q] = data_four;
+      endcase
+    end
+  end
+
+  // A quarter may be written before its data slots are taken, since it is not yet part of a
+  // line: a quarter of the open line, or of a new line once an entry is free.
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      quarter_allowed[q] = head_valid & data_left & quarter_write[q] & (line_room | (fill_quarter != 2'd0 & !quarter_next_line[q]));
+    end
+  end
+
   logic [511:0] line_data [LINE_ENTRIES];
 
   for (genvar e = 0; e < LINE_ENTRIES; e++) begin : g_line
@@ -283,7 +292,7 @@ module mcfe_flit_rx
       logic         quarter_clk;
       logic [127:0] value;
 
-      assign fill = quarter_write[q] && LINE_INDEX_BITS'(e) == (quarter_next_line[q] ? write_line_next : write_line);
+      assign fill = quarter_allowed[q] && LINE_INDEX_BITS'(e) == (quarter_next_line[q] ? write_line_next : write_line);
 
       mcfe_clock_gate u_gate (
         .clk        (clk_link),
@@ -300,45 +309,114 @@ module mcfe_flit_rx
     end
   end
 
-  // header queue writes
-  logic [7:0]  header_push;
-  logic [2:0]  header_offset [8];
-  logic [3:0]  push_count;
-  logic [51:0] first_header;
+  // The headers of a beat wait in the header stage and move into the queue together once it
+  // has room. At most 8 headers wait for data that has not arrived yet (the header limit),
+  // so with 8 entries the stage always moves on again.
+  logic [51:0]             stage_word [BEAT_HEADERS];
+  logic [BEAT_HEADERS-1:0] stage_pick [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0]  stage_rank [BEAT_HEADERS];
+  logic [QUEUE_DEPTH-1:0]  stage_distance [QUEUE_DEPTH];
+  logic [BEAT_HEADERS-1:0] stage_read;
+  logic [BEAT_HEADERS:0]   stage_count;
+  logic [BEAT_HEADERS:0]   place_count;
+  logic                    stage_skip;
+  logic                    stage_load;
+  logic                    stage_waiting;
+  logic                    stage_source;
+  logic                    stage_waiting_next;
+  logic [QUEUE_DEPTH-1:0]  stage_start;
+  logic [QUEUE_DEPTH-1:0]  stage_end;
+  logic [QUEUE_DEPTH-1:0]  entries_free;
+  logic [QUEUE_DEPTH-1:0]  entries_free_moved;
+  logic [QUEUE_DEPTH-1:0]  entries_free_drained;
+  logic                    entries_filled;
+  logic [QUEUE_DEPTH-1:0]  read_select;
+  logic [51:0]             queue_data [QUEUE_DEPTH];
+  logic                    bypass;
+  logic                    pop;
 
-  // slots are taken as a prefix, so a taken header's place follows from the pending headers alone
-  logic [7:0] header_pending;
+  // Counts are one-hot and the free entries a thermometer (entries_free[i] while more than i
+  // are free), so that every sum and comparison here is a single and-or.
+  assign stage_load = header_take && header_any;
+
+  // A header of the stage that has left already still asks for an entry here, and gives it
+  // back as the stage moves in. The stage then moves into an empty queue at once, since the
+  // header left from there.
 
   always_comb begin
-    logic [2:0] offset;
-    offset = 3'd0;
-    push_count = 4'd0;
-    first_header = '0;
-    for (int k = 0; k < 8; k++) begin
-      header_pending[k] = head_pending[k/2] & head_header_valid[k];
-      header_push[k] = slot_take[k/2] & head_header_valid[k];
-      header_offset[k] = offset;
-      if (header_pending[k]) begin
-        offset = offset + 3'd1;
-      end
+    stage_drain = 1'b0;
+    for (int n = 1; n <= BEAT_HEADERS; n++) begin
+      stage_drain = stage_drain | (stage_count[n] & entries_free[n-1]);
     end
-    push_count = header_before[3] + {2'b0, header_count[3]};
-    for (int s = 3; s >= 0; s--) begin
-      if (head_pending[s] && !slot_take[s]) begin
-        push_count = header_before[s];
-      end
-    end
-    if (!head_valid) begin
-      push_count = 4'd0;
-    end
-    for (int k = 7; k >= 0; k--) begin
-      if (header_pending[k]) begin
-        first_header = head_data[64*k + 1 +: 52];
+    stage_drain = stage_drain & stage_valid;
+  end
+
+  // entries of the stage loaded now follow those of the stage in place
+  assign place_count = stage_valid ? stage_count : (BEAT_HEADERS+1)'(1);
+
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      stage_end[e] = place_count[0] & stage_start[e];
+      for (int j = 1; j <= QUEUE_DEPTH; j++) begin
+        stage_end[e] = stage_end[e] | (place_count[j] & stage_start[(e - j + QUEUE_DEPTH) % QUEUE_DEPTH]);
       end
     end
   end
 
-  // pushed headers have distinct offsets, so at most one of them selects an entry
+  // The entry of each stage header is worked out in the stage, from its rank among the valid
+  // headers and the distance of each entry from the stage's first, both held in registers.
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      for (int k = 0; k < BEAT_HEADERS; k++) begin
+        stage_pick[e][k] = |(stage_distance[e] & stage_rank[k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      stage_valid <= 1'b0;
+      stage_skip <= 1'b0;
+      stage_waiting <= 1'b0;
+      stage_start <= QUEUE_DEPTH'(1);
+    end else begin
+      if (stage_load || stage_drain) begin
+        stage_start <= stage_end;
+      end
+      if (stage_load) begin
+        stage_valid <= 1'b1;
+        stage_skip <= bypass;
+      end else if (stage_drain) begin
+        stage_valid <= 1'b0;
+        stage_skip <= 1'b0;
+      end
+      stage_waiting <= stage_waiting_next;
+    end
+  end
+
+  logic stage_clk;
+
+  mcfe_clock_gate u_stage_gate (
+    .clk        (clk_link),
+    .enable     (stage_load),
+    .test_enable(scan_en),
+    .gclk       (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    for (int k = 0; k < BEAT_HEADERS; k++) begin
+      stage_word[k] <= head_data[64*k + 1 +: 52];
+      stage_read[k] <= header_valid[k] & (bypass ? headers_before[k][1] : headers_before[k][0]);
+      stage_rank[k] <= header_valid[k] ? headers_before[k][QUEUE_DEPTH-1:0] : '0;
+    end
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+        stage_distance[e][j] <= stage_end[(e - j + QUEUE_DEPTH) % QUEUE_DEPTH];
+      end
+    end
+    stage_count <= headers_before[BEAT_HEADERS];
+  end
+
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
     logic        fill;
     logic [51:0] word;
@@ -346,15 +424,15 @@ module mcfe_flit_rx
     logic [51:0] value;
 
     always_comb begin
-      fill = 1'b0;
       word = '0;
-      for (int k = 0; k < 8; k++) begin
-        if (header_push[k] && queue_write + header_offset[k] == 3'(e)) begin
-          fill = 1'b1;
-          word = word | head_data[64*k + 1 +: 52];
+      for (int k = 0; k < BEAT_HEADERS; k++) begin
+        if (stage_pick[e][k]) begin
+          word = word | stage_word[k];
         end
       end
     end
+
+    assign fill = stage_drain && stage_pick[e] != '0;
 
     mcfe_clock_gate u_gate (
       .clk        (clk_link),
@@ -371,21 +449,74 @@ module mcfe_flit_rx
   end
 
   // request serializer, in header order
-  logic        queue_empty;
-  logic        candidate_valid;
-  logic [51:0] candidate;
-  logic        write_ahead;
-  logic        line_ok;
-  logic        request_load;
-  logic        request_taken;
-  logic        line_taken;
+  logic [51:0]                entry_header;
+  logic [51:0]                stage_header;
+  logic [51:0]                first_header;
+  logic [51:0]                candidate;
+  logic                       candidate_valid;
+  logic                       request_free;
+  logic                       request_load;
+  logic                       request_taken;
+  logic                       line_taken;
+  logic                       write_ahead;
+  logic                       line_ok;
+  logic [LINE_INDEX_BITS-1:0] read_line;
+  logic [LINE_COUNT_BITS-1:0] lines_used;
+  logic [LINE_COUNT_BITS-1:0] lines_complete;
+  logic                       line_starting;
+  logic [LINE_INDEX_BITS-1:0] held_line;
+  logic                       held_valid;
+  logic                       held_release;
 
-  assign queue_empty = queue_count == 4'd0;
-  assign candidate_valid = !queue_empty | (push_count != 4'd0);
-  assign candidate = queue_empty ? first_header : queue_data[queue_read];
+  always_comb begin
+    entry_header = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (read_select[e]) begin
+        entry_header = entry_header | queue_data[e];
+      end
+    end
+    stage_header = '0;
+    first_header = '0;
+    for (int k = 0; k < BEAT_HEADERS; k++) begin
+      if (stage_read[k]) begin
+        stage_header = stage_header | stage_word[k];
+      end
+      if (header_valid[k] && headers_before[k][0]) begin
+        first_header = first_header | head_data[64*k + 1 +: 52];
+      end
+    end
+  end
+
+  // A header leaves from the queue, else from the stage, whose headers can then all move
+  // into the queue, else from the input register. A header that leaves from the stage or
+  // the input register still takes its entry and is passed over there.
+  always_comb begin
+    if (entries_filled) begin
+      candidate = entry_header;
+    end else if (stage_source) begin
+      candidate = stage_header;
+    end else begin
+      candidate = first_header;
+    end
+  end
+
+  // A stage with a header that has not left is waiting. Which source serves next is kept in
+  // registers, because the choice fans out to every bit of the header register.
+  always_comb begin
+    if (stage_load) begin
+      stage_waiting_next = !headers_before[BEAT_HEADERS][0] && !(bypass && headers_before[BEAT_HEADERS][1]);
+    end else begin
+      stage_waiting_next = stage_waiting && !stage_drain;
+    end
+  end
+
+  assign candidate_valid = entries_filled | stage_waiting | stage_load;
+  assign request_free = !rx_req_valid | rx_req_ready;
   assign write_ahead = rx_req_valid & rx_req_hdr[RQ_WRITE];
   assign line_ok = (lines_complete > LINE_COUNT_BITS'(write_ahead)) | ((lines_complete == LINE_COUNT_BITS'(write_ahead)) & line_completes);
-  assign request_load = (!rx_req_valid | rx_req_ready) & candidate_valid & (!candidate[RQ_WRITE-1] | line_ok);
+  assign request_load = request_free & candidate_valid & (!candidate[RQ_WRITE-1] | line_ok);
+  assign pop = request_load & (entries_filled | stage_waiting);
+  assign bypass = request_load & !entries_filled & !stage_waiting;
   assign request_taken = rx_req_valid & rx_req_ready;
   assign line_taken = request_taken & rx_req_hdr[RQ_WRITE];
 
@@ -393,22 +524,41 @@ module mcfe_flit_rx
   // which is certain after any later clock with rx_req_ready high
   assign held_release = held_valid & (rx_req_ready | line_taken);
 
-  assign queue_count_next = queue_count + push_count - 4'(request_load);
-  assign lines_used_next = lines_used + LINE_COUNT_BITS'(line_starts) - LINE_COUNT_BITS'(held_release);
+  // an entry that is read now counts as free from the next clock
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      entries_free_moved[i] = 1'b0;
+      for (int n = 0; n + i < QUEUE_DEPTH; n++) begin
+        entries_free_moved[i] = entries_free_moved[i] | ((stage_drain ? stage_count[n] : n == 0) & entries_free[i+n]);
+      end
+    end
+  end
+
+  assign entries_free_drained = stage_drain && stage_skip ? {entries_free_moved[QUEUE_DEPTH-2:0], 1'b1} : entries_free_moved;
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
-      queue_write <= 3'd0;
-      queue_read <= 3'd0;
-      queue_count <= 4'd0;
-      queue_free <= 4'(QUEUE_DEPTH);
+      read_select <= QUEUE_DEPTH'(1);
+      entries_free <= '1;
+      entries_filled <= 1'b0;
+      stage_source <= 1'b0;
     end else begin
-      queue_write <= queue_write + push_count[2:0];
-      queue_read <= queue_read + 3'(request_load);
-      queue_count <= queue_count_next;
-      queue_free <= queue_free - push_count + 4'(request_load);
+      if (request_load) begin
+        read_select <= {read_select[QUEUE_DEPTH-2:0], read_select[QUEUE_DEPTH-1]};
+      end
+      if (pop) begin
+        entries_free <= {entries_free_drained[QUEUE_DEPTH-2:0], 1'b1};
+        entries_filled <= !entries_free_drained[QUEUE_DEPTH-2];
+        stage_source <= entries_free_drained[QUEUE_DEPTH-2] && stage_waiting_next;
+      end else begin
+        entries_free <= entries_free_drained;
+        entries_filled <= !entries_free_drained[QUEUE_DEPTH-1];
+        stage_source <= entries_free_drained[QUEUE_DEPTH-1] && stage_waiting_next;
+      end
     end
   end
+
+  assign line_starting = data_take & line_starts;
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
@@ -419,19 +569,27 @@ module mcfe_flit_rx
       line_room <= 1'b1;
       lines_complete <= '0;
     end else begin
-      fill_quarter <= fill_sum[1:0];
+      if (data_take) begin
+        fill_quarter <= fill_quarter + data_count;
+      end
       if (line_completes) begin
         write_line <= write_line_next;
       end
       if (line_taken) begin
         read_line <= (read_line == LINE_INDEX_BITS'(LINE_ENTRIES - 1)) ? '0 : read_line + 1'b1;
       end
-      lines_used <= lines_used_next;
-      line_room <= lines_used_next < LINE_COUNT_BITS'(LINE_ENTRIES);
+      if (line_starting && !held_release) begin
+        lines_used <= lines_used + 1'b1;
+        line_room <= lines_used < LINE_COUNT_BITS'(LINE_ENTRIES - 1);
+      end else if (!line_starting && held_release) begin
+        lines_used <= lines_used - 1'b1;
+        line_room <= 1'b1;
+      end
       lines_complete <= lines_complete + LINE_COUNT_BITS'(line_completes) - LINE_COUNT_BITS'(line_taken);
     end
   end
 
+  // the header register loads whenever it is free, and only its valid bit waits for a request
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       rx_req_valid <= 1'b0;
@@ -441,7 +599,7 @@ module mcfe_flit_rx
   end
 
   always_ff @(posedge clk_link) begin
-    if (request_load) begin
+    if (request_free) begin
       rx_req_hdr[52:1] <= candidate;
     end
   end
