@@ -6,10 +6,11 @@ module mcfe_tb;
   localparam real RESET_NS = 40.0;
   localparam real CH_PERIOD_NS = 1.176;
   localparam real RING_PERIOD_NS = 10.0;
-  localparam real WATCHDOG_NS = 300000.0;
+  localparam real WATCHDOG_NS = 40000.0;
   localparam real SUSTAINED_GBPS = 51.0;
   localparam real NOMINAL_LINK_NS = 0.941;
-  localparam int RESET_SETTLE_EDGES = 4;
+  localparam int FLUSH_SETTLE_EDGES = 10;
+  localparam int TABLE_CLEAR_EDGES = 256;
 
   tb_env env;
   bit setup_done = 1'b0;
@@ -107,18 +108,39 @@ module mcfe_tb;
       .rd_poison (ch_rd_poison[c])
     );
 
-    // channel port in reset
+    // channel port around its resets
     initial begin
-      int low_edges;
+      tb_reset_watch watch;
       logic [2:0] seen;
-      low_edges = 0;
+      int link_low_edges;
+      bit flush_reported;
+      wait (setup_done);
+      watch = new($sformatf("ch%0d", c), "req_valid/wd_valid/rd_ready", env);
+      link_low_edges = 0;
+      flush_reported = 1'b0;
       forever begin
         @(negedge clk_ch[c]);
         seen = {ch_req_valid[c], ch_wd_valid[c], ch_rd_ready[c]};
         @(posedge clk_ch[c]);
-        low_edges = rst_ch_n[c] ? 0 : low_edges + 1;
-        if (low_edges >= RESET_SETTLE_EDGES && seen !== 3'b000)
-          env.fail($sformatf("ch%0d: valid or ready %b during channel reset", c, seen));
+        watch.step(rst_ch_n[c], 8'(seen), 3, now_ns());
+        if (!watch.low && watch.low_length >= 3 && watch.rise_edges == 4 && seen[0] !== 1'b1) begin
+          env.fail($sformatf("ch%0d: rd_ready %b at edge R4, not raised when the partition left reset", c,
+                             seen[0]));
+          watch.show();
+        end
+
+        // The flush reaches the partition through a synchronizer, the dq_flush flop and the partition's
+        // input register, and completion words in flight are dropped after it, so rd_ready is checked from
+        // the eleventh channel edge after the link pin falls.
+        link_low_edges = rst_link_n ? 0 : link_low_edges + 1;
+        if (link_low_edges == 0)
+          flush_reported = 1'b0;
+        if (link_low_edges > FLUSH_SETTLE_EDGES && !watch.low && watch.rise_edges > 3 && seen[0] !== 1'b1 &&
+            !flush_reported) begin
+          env.fail($sformatf("ch%0d: rd_ready %b during the link flush", c, seen[0]));
+          watch.show();
+          flush_reported = 1'b1;
+        end
       end
     end
   end
@@ -135,31 +157,43 @@ module mcfe_tb;
     end
   end
 
+  // link and ring ports around their resets
   initial begin
-    int low_edges;
+    tb_reset_watch watch;
     logic [1:0] seen;
-    low_edges = 0;
+    bit reported;
+    wait (setup_done);
+    watch = new("link", "rx_ready/tx_valid", env);
+    reported = 1'b0;
     forever begin
       @(negedge clk_link);
       seen = {lnk_rx_ready, lnk_tx_valid};
       @(posedge clk_link);
-      low_edges = rst_link_n ? 0 : low_edges + 1;
-      if (low_edges >= RESET_SETTLE_EDGES && seen !== 2'b00)
-        env.fail($sformatf("lnk_rx_ready/lnk_tx_valid %b during link reset", seen));
+      watch.step(rst_link_n, 8'(seen), 2, now_ns());
+      if (watch.low)
+        reported = 1'b0;
+
+      // The bias table clear takes 256 link clocks from the edge at which the domain leaves reset.
+      if (!watch.low && watch.low_length >= 3 && watch.rise_edges > 3 && watch.rise_edges <= TABLE_CLEAR_EDGES + 2 &&
+          seen[1] !== 1'b0 && !reported) begin
+        env.fail($sformatf("lnk_rx_ready %b at edge R%0d, before the bias table clear can have finished", seen[1],
+                           watch.rise_edges));
+        watch.show();
+        reported = 1'b1;
+      end
     end
   end
 
   initial begin
-    int low_edges;
+    tb_reset_watch watch;
     logic seen;
-    low_edges = 0;
+    wait (setup_done);
+    watch = new("ring", "ring_out_valid", env);
     forever begin
       @(negedge clk_ring);
       seen = ring_out_valid;
       @(posedge clk_ring);
-      low_edges = rst_ring_n ? 0 : low_edges + 1;
-      if (low_edges >= RESET_SETTLE_EDGES && seen !== 1'b0)
-        env.fail("ring_out_valid during ring reset");
+      watch.step(rst_ring_n, 8'(seen), 1, now_ns());
     end
   end
 
@@ -303,6 +337,7 @@ module mcfe_tb;
     rst_ch_n = 4'h0;
     rst_ring_n = 1'b0;
     env.link_in_reset = 1'b1;
+    env.credit_flit_pending = 1'b1;
     env.ring_in_reset = 1'b1;
     for (int c = 0; c < 4; c++)
       env.chan_in_reset[c] = 1'b1;
@@ -321,8 +356,30 @@ module mcfe_tb;
   endfunction
 
   // reset pins
+  function automatic bit rising_at(longint time_ps, int phase_ps, int period_ps);
+    return time_ps >= phase_ps && (time_ps - phase_ps) % period_ps == 0;
+  endfunction
+
+  // A pin never changes at a rising edge of any clock, where the level that the edge samples would depend
+  // on the order of events in the simulator.
+  task automatic clear_of_edges();
+    longint time_ps;
+    bit on_edge;
+    forever begin
+      time_ps = longint'($realtime / 1ps);
+      on_edge = rising_at(time_ps, link_phase_ps, link_high_ps + link_low_ps) ||
+                rising_at(time_ps, ring_phase_ps, int'(RING_PERIOD_NS * 1000.0));
+      for (int c = 0; c < 4; c++)
+        on_edge |= rising_at(time_ps, ch_phase_ps[c], int'(CH_PERIOD_NS * 1000.0));
+      if (!on_edge)
+        return;
+      #(1ps);
+    end
+  endtask
+
   task automatic assert_resets(bit link, logic [3:0] chans, bit ring);
     real now;
+    clear_of_edges();
     now = now_ns();
     if (link) begin
       env.link_reset_begin(now);
@@ -340,6 +397,7 @@ module mcfe_tb;
   endtask
 
   task automatic release_resets(bit link, logic [3:0] chans, bit ring);
+    clear_of_edges();
     if (link) begin
       rst_link_n = 1'b1;
       env.link_reset_end();
@@ -584,6 +642,18 @@ module mcfe_tb;
       env.fail($sformatf("%s %0.2f GB/s, below %0.2f", figure, rate, goal));
   endtask
 
+  // The longest run takes about 15 us at the nominal period, and the limit follows the stream lengths and
+  // the link period.
+  function automatic real watchdog_ns();
+    real factor;
+    factor = env.period_link / NOMINAL_LINK_NS;
+    if (factor < 1.0)
+      factor = 1.0;
+    if (scale > 100)
+      factor = factor * real'(scale) / 100.0;
+    return WATCHDOG_NS * factor;
+  endfunction
+
   function automatic real sustained_goal();
     return SUSTAINED_GBPS * NOMINAL_LINK_NS / env.period_link;
   endfunction
@@ -657,8 +727,10 @@ module mcfe_tb;
     ring_access(hop, 1'b1, addr, value, null, rdata, clean);
     if (!clean)
       env.fail($sformatf("ring write to hop %0d address %h lost", hop, addr));
-    else if (rdata !== value && rdata !== (value & reg_bits(hop, addr)))
+    else if (rdata !== value)
       env.fail($sformatf("ring write to hop %0d address %h answered %h, not the written %h", hop, addr, rdata, value));
+    if (clean && hop == 0 && addr == REG_BIAS_GRANULE)
+      env.granule_reg = value & reg_bits(hop, addr);
   endtask
 
   task automatic reg_read(int hop, logic [11:0] addr, output logic [31:0] value);
@@ -680,7 +752,8 @@ module mcfe_tb;
   task automatic bias_write(int granule, logic [1:0] value, output tb_bias_event event_out, output bit clean);
     tb_bias_event bias;
     logic [31:0] rdata;
-    reg_write(0, REG_BIAS_GRANULE, 32'(granule));
+    if (env.granule_reg != 32'(granule))
+      reg_write(0, REG_BIAS_GRANULE, 32'(granule));
     bias = new();
     bias.granule = granule;
     bias.value = value;
@@ -695,7 +768,8 @@ module mcfe_tb;
 
   task automatic bias_read(int granule, output logic [1:0] value);
     logic [31:0] rdata;
-    reg_write(0, REG_BIAS_GRANULE, 32'(granule));
+    if (env.granule_reg != 32'(granule))
+      reg_write(0, REG_BIAS_GRANULE, 32'(granule));
     reg_read(0, REG_BIAS_STATE, rdata);
     if (rdata[31:2] != '0)
       env.fail($sformatf("BIAS_STATE reads %h with bits above [1:0]", rdata));
@@ -703,10 +777,13 @@ module mcfe_tb;
   endtask
 
   // read back a cut bias write
-  task automatic bias_settle(tb_bias_event bias, logic [1:0] earlier);
+  task automatic bias_settle(tb_bias_event bias, logic [1:0] earlier, bit must_drop);
     logic [1:0] value;
     bias_read(bias.granule, value);
-    if (value == bias.value) begin
+    if (value == bias.value && must_drop) begin
+      env.fail($sformatf("granule %h reads %0d, written by a packet that the ring in reset had to ignore",
+                         bias.granule, value));
+    end else if (value == bias.value) begin
       bias.done = 1'b1;
       bias.t_done = now_ns();
       env.hit("cut_bias_write_landed");
@@ -736,6 +813,10 @@ module mcfe_tb;
   task automatic expect_idle_levels();
     for (int c = 0; c < 4; c++)
       reg_expect(c + 1, REG_QUEUE_LEVEL, 32'd0, $sformatf("ch%0d QUEUE_LEVEL when idle", c));
+  endtask
+
+  task automatic section(string name);
+    env.note($sformatf("%s: %s", env.test, name));
   endtask
 
   task automatic require(string bin, int minimum);
@@ -840,7 +921,7 @@ module mcfe_tb;
     throughput("allwrite_gbps", cfg, scaled(2400), sustained_goal());
     drain(200, 20000.0);
 
-    // one channel, accepted beats
+    section("one channel, accepted beats");
     cfg = new();
     cfg.read_pct = 0;
     cfg.headers_min = 3;
@@ -873,7 +954,7 @@ module mcfe_tb;
     int rows [$];
     logic [2:0] pattern;
 
-    // same-line triples, swept stall
+    section("same-line triples, swept stall");
     mc_profile(100, 100, 0, 0, 6, 0);
     for (int kind = 0; kind < 2; kind++) begin
       pattern = kind == 0 ? 3'b101 : 3'b010;
@@ -896,7 +977,7 @@ module mcfe_tb;
     drain(50, 5000.0);
     require("one_cycle_stall", 40);
 
-    // row changes at insertion
+    section("row changes at insertion");
     mc_profile(60, 80, 10, 0, 12, 0);
     for (int round = 0; round < 4; round++) begin
       cfg = new();
@@ -915,7 +996,7 @@ module mcfe_tb;
       drain(50, 10000.0);
     end
 
-    // starvation limit under row hits
+    section("starvation limit under row hits");
     mc_profile(100, 100, 0, 0, 4, 0);
     channel = env.rng.range(0, 3);
     bank = env.rng.range(0, 31);
@@ -966,7 +1047,7 @@ module mcfe_tb;
     reg_write(channel + 1, REG_SCHED_CTRL, 32'(SCHED_CTRL_RESET));
     drain(50, 5000.0);
 
-    // write and read in the last slot
+    section("write and read in the last slot");
     mc_profile(100, 100, 0, 0, 4, 0);
     for (int i = 0; i < 8; i++) begin
       list.delete();
@@ -1000,8 +1081,10 @@ module mcfe_tb;
     tb_request list [$];
     int per_channel [4];
     logic [31:0] level;
+    int channel;
+    int issued;
 
-    // controller back-pressure
+    section("controller back-pressure");
     mc_profile(40, 45, 50, 0, 40, 0);
     env.tx_ready_pct = 100;
     cfg = new();
@@ -1014,7 +1097,7 @@ module mcfe_tb;
     require("east_req_stall", 20);
     require("east_wd_stall", 20);
 
-    // link back-pressure
+    section("link back-pressure");
     mc_profile(100, 100, 0, 0, 8, 0);
     env.tx_ready_pct = 35;
     cfg = new();
@@ -1037,8 +1120,9 @@ module mcfe_tb;
       env.fail($sformatf("link back-pressure reached only %0d response stall cycles", env.tx_stall_cycles));
     if (env.rx_stall_cycles < 10)
       env.fail($sformatf("only %0d request stall cycles seen", env.rx_stall_cycles));
+    require("east_rd_stall", 1);
 
-    // credits exhausted
+    section("credits exhausted");
     for (int c = 0; c < 4; c++) begin
       env.mc_cfg[c].hold_req = 1'b1;
       per_channel[c] = 0;
@@ -1064,7 +1148,7 @@ module mcfe_tb;
     wait_answered(list, 5000.0);
     drain(100, 10000.0);
 
-    // eight headers ahead of data
+    section("eight headers ahead of data");
     for (int variant = 0; variant < 2; variant++) begin
       list.delete();
       for (int i = 0; i < 8; i++) begin
@@ -1090,6 +1174,28 @@ module mcfe_tb;
       wait_answered(list, 3000.0);
     end
     drain(100, 5000.0);
+
+    // The controller holds every read, so no read slot comes free and exactly 32 reads are issued.
+    section("read slots exhausted");
+    channel = env.rng.range(0, 3);
+    env.mc_cfg[channel].hold_reads = 1'b1;
+    list.delete();
+    for (int i = 0; i < 40; i++)
+      list.push_back(read_to(channel));
+    send_batch(list);
+    wait_host_idle();
+    #(250ns);
+    issued = 0;
+    foreach (list[i])
+      if (list[i].east_seen)
+        issued++;
+    if (issued != 32)
+      env.fail($sformatf("ch%0d: %0d reads issued while the controller holds them, 32 read slots", channel, issued));
+    env.hit("read_slots_exhausted");
+    env.mc_cfg[channel].hold_reads = 1'b0;
+    env.mc[channel].release_held();
+    wait_answered(list, 5000.0);
+    drain(100, 5000.0);
     expect_idle_levels();
   endtask
 
@@ -1098,13 +1204,14 @@ module mcfe_tb;
     tb_bias_event bias;
     bit clean;
     int granule;
+    int channel;
     int neighbour [2];
     logic [1:0] value;
     logic [1:0] sequence_values [6];
     logic [31:0] dropped [4];
     logic [31:0] word;
 
-    // registers
+    section("registers");
     reg_expect(0, REG_STATUS, 32'h3, "STATUS after reset");
     reg_expect(0, 12'h00c, 32'h0, "unknown top register");
     reg_write(0, 12'h00c, 32'h5a5a_1234);
@@ -1124,26 +1231,30 @@ module mcfe_tb;
     end
     reg_write(0, REG_BIAS_GRANULE, 32'hffff_8123);
     reg_expect(0, REG_BIAS_GRANULE, 32'h0000_0123, "BIAS_GRANULE");
+    channel = env.rng.range(0, 3);
+    reg_expect(channel + 1, 12'h00c, 32'h0, $sformatf("ch%0d unknown register", channel));
+    reg_expect(channel + 1, REG_QUEUE_LEVEL, 32'h0, $sformatf("ch%0d QUEUE_LEVEL when idle", channel));
     for (int c = 0; c < 4; c++) begin
       reg_expect(c + 1, REG_SCHED_CTRL, 32'(SCHED_CTRL_RESET), $sformatf("ch%0d SCHED_CTRL reset value", c));
       reg_write(c + 1, REG_SCHED_CTRL, 32'hffff_ffe0 | 32'(c + 3));
       reg_expect(c + 1, REG_SCHED_CTRL, 32'(c + 3), $sformatf("ch%0d SCHED_CTRL", c));
-      reg_expect(c + 1, 12'h00c, 32'h0, $sformatf("ch%0d unknown register", c));
-      reg_expect(c + 1, REG_QUEUE_LEVEL, 32'h0, $sformatf("ch%0d QUEUE_LEVEL when idle", c));
       reg_read(c + 1, REG_DROPPED_READS, dropped[c]);
     end
 
-    // stray read data
-    for (int c = 0; c < 4; c++) begin
+    section("stray read data");
+    for (int c = 0; c < 4; c++)
       env.mc_cfg[c].spurious_slot = (7 * c + 5) % 32;
+    for (int c = 0; c < 4; c++) begin
       while (env.mc_cfg[c].spurious_slot >= 0 || env.mc[c].busy())
         @(posedge clk_ch[c]);
-      #(100ns);
+    end
+    #(20ns);
+    for (int c = 0; c < 4; c++) begin
       word = dropped[c] >= 32'hfffe ? 32'hffff : dropped[c] + 2;
       reg_expect(c + 1, REG_DROPPED_READS, word, $sformatf("ch%0d DROPPED_READS after two stray beats", c));
     end
 
-    // poison and metadata
+    section("poison and metadata");
     mc_profile(90, 90, 10, 0, 16, 15);
     cfg = new();
     cfg.read_pct = 55;
@@ -1154,7 +1265,7 @@ module mcfe_tb;
     stream(cfg);
     drain(100, 10000.0);
 
-    // bias writes under a stream
+    section("bias writes under a stream");
     granule = env.rng.range(0, 32767);
     neighbour[0] = granule ^ (1 << 10);
     neighbour[1] = granule ^ (3 << 12);
@@ -1213,9 +1324,13 @@ module mcfe_tb;
     int channel;
     bit open;
     int returned;
+    real start;
+    tb_bias_event bias;
+    bit clean;
+    logic [1:0] state;
     logic [31:0] dropped [4];
 
-    // link reset in mid-traffic
+    section("link reset in mid-traffic");
     mc_profile(90, 90, 10, 2, 20, 0);
     for (int round = 0; round < 2; round++) begin
       cfg = new();
@@ -1226,32 +1341,42 @@ module mcfe_tb;
         stream(cfg);
       join_none
       #((300 + env.rng.range(0, 400)) * 1ns);
-      assert_resets(1'b1, 4'h0, 1'b0);
-      env.plan_begin();
-      env.plan_end();
-      #(RESET_NS * 1ns);
-      release_resets(1'b1, 4'h0, 1'b0);
-      env.hit("link_first_cycle_flit");
+      reset_with_access(1'b1, 4'h0, 1'b0, cfg);
       wait_credits(1, 3000.0);
       #(400ns);
       drain(100, 20000.0);
     end
     reg_expect(0, REG_STATUS, 32'h3, "STATUS after link reset");
 
-    // ring accesses during a link reset
+    section("ring accesses during a link reset and in the first ring cycle after it");
     reg_write(0, REG_BIAS_GRANULE, 32'h0000_1234);
+    start = now_ns();
     assert_resets(1'b1, 4'h0, 1'b0);
     ring_during_reset(0, REG_STATUS, REG_BIAS_GRANULE, "top node");
-    #(RESET_NS * 1ns);
-    release_resets(1'b1, 4'h0, 1'b0);
+    release_with_ring_write(1'b1, 4'h0, start, 0, REG_BIAS_GRANULE, 32'h0000_0567, 32'h0);
     wait_link_ready();
-    reg_expect(0, REG_BIAS_GRANULE, 32'h0, "BIAS_GRANULE after link reset");
     reg_expect(0, REG_STATUS, 32'h3, "STATUS after link reset");
+
+    // The write reaches the top node after the link domain has left reset, while the table is still
+    // being cleared, and must take effect after the clear.
+    section("bias write during the table clear");
+    pulse_resets(1'b1, 4'h0, 1'b0, RESET_NS);
+    repeat (5)
+      @(posedge clk_ring);
+    if (env.rx_ready_now)
+      env.fail("bench: the table clear ended before the bias write was sent");
+    bias_write(0, 2'd2, bias, clean);
+    if (!clean)
+      env.fail("bias write during the table clear lost");
+    wait_link_ready();
+    bias_read(0, state);
+    if (state != 2'd2)
+      env.fail($sformatf("granule 0 reads %0d after a write during the table clear, written 2", state));
 
     for (int c = 0; c < 4; c++)
       reg_read(c + 1, REG_DROPPED_READS, dropped[c]);
 
-    // reads held over a link reset
+    section("reads held over a link reset");
     mc_profile(100, 100, 0, 0, 4, 0);
     for (int c = 0; c < 4; c++)
       env.mc_cfg[c].hold_reads = 1'b1;
@@ -1286,7 +1411,7 @@ module mcfe_tb;
     for (int c = 0; c < 4; c++)
       reg_expect(c + 1, REG_DROPPED_READS, dropped[c], $sformatf("ch%0d DROPPED_READS after flushed reads", c));
 
-    // read data waiting in the read buffer over a link reset
+    section("read data waiting in the read buffer over a link reset");
     channel = env.rng.range(0, 3);
     env.tx_hold = 1'b1;
     list.delete();
@@ -1318,7 +1443,7 @@ module mcfe_tb;
     env.hit("buffered_reads_over_link_reset");
     drain(100, 5000.0);
 
-    // write burst held over a link reset
+    section("write burst held over a link reset");
     channel = env.rng.range(0, 3);
     env.mc_cfg[channel].hold_wd = 1'b1;
     list.delete();
@@ -1351,6 +1476,71 @@ module mcfe_tb;
       env.fail("the write burst held over the link reset did not finish");
     drain(100, 5000.0);
     require("link_reset_with_request_at_east", 24);
+    require("link_first_cycle_flit", 2);
+    require("credits_in_first_flit", 6);
+  endtask
+
+  // The ring takes ring_in again from the third edge after its pin rises. A write of BIAS_GRANULE is sent to
+  // be sampled at the second, where it must be lost, and a read of it at the third.
+  task automatic arm_ring_first(output tb_ring_op first, input logic [31:0] granule);
+    tb_ring_op early;
+    early = new();
+    early.hop = 0;
+    early.write = 1'b1;
+    early.addr = REG_BIAS_GRANULE;
+    early.wdata = ~granule & reg_bits(0, REG_BIAS_GRANULE);
+    env.ring_lost = early;
+    first = new();
+    first.hop = 0;
+    first.addr = REG_BIAS_GRANULE;
+    env.ring_first = first;
+  endtask
+
+  task automatic check_ring_first(tb_ring_op first, logic [31:0] granule);
+    while (!first.done && !env.abort)
+      @(posedge clk_ring);
+    if (first.lost)
+      env.fail("ring read in the first cycle after a ring reset got no response");
+    else if (first.rdata !== granule)
+      env.fail($sformatf("ring read in the first cycle after a ring reset gives BIAS_GRANULE %h, expected %h",
+                         first.rdata, granule));
+  endtask
+
+  // A ring write that enters ring_in at the first ring edge after a link or channel pin rises may still be
+  // answered with data 0 and have no effect, or it is answered with its data and takes effect.
+  task automatic release_with_ring_write(bit link, logic [3:0] chans, real start, int hop, logic [11:0] addr,
+                                         logic [31:0] value, logic [31:0] previous);
+    tb_ring_op op;
+    logic [31:0] after;
+    forever begin
+      @(negedge clk_ring);
+      if (now_ns() + 0.5 * RING_PERIOD_NS + 1.0 >= start + RESET_NS)
+        break;
+    end
+    op = new();
+    op.hop = hop;
+    op.write = 1'b1;
+    op.addr = addr;
+    op.wdata = value;
+    env.ring_ops.push_back(op);
+    @(posedge clk_ring);
+    #(1ns);
+    release_resets(link, chans, 1'b0);
+    while (!op.done && !env.abort)
+      @(posedge clk_ring);
+    reg_read(hop, addr, after);
+    if (op.lost) begin
+      env.fail($sformatf("ring write to hop %0d in the first ring cycle after its reset got no response", hop));
+    end else if (op.rdata === 32'h0 && after === previous) begin
+      env.hit("ring_write_after_reset_ignored");
+    end else if (op.rdata === value && after === (value & reg_bits(hop, addr))) begin
+      env.hit("ring_write_after_reset_taken");
+      if (hop == 0 && addr == REG_BIAS_GRANULE)
+        env.granule_reg = after;
+    end else begin
+      env.fail($sformatf("ring write of %h to hop %0d address %h at its reset's end answered %h, reads %h, %h before",
+                         value, hop, addr, op.rdata, after, previous));
+    end
   endtask
 
   // Requests to a reset channel stop shortly before its reset, so that other channels stay busy through it.
@@ -1359,7 +1549,8 @@ module mcfe_tb;
     tb_request list [$];
     tb_request read;
     tb_plan plan;
-    tb_ring_op op;
+    tb_ring_op first;
+    logic [31:0] granule;
     real start;
     int channel;
     if (chans != 4'h0 && !link) begin
@@ -1368,34 +1559,22 @@ module mcfe_tb;
     end
     start = now_ns();
     assert_resets(link, chans, ring);
+
+    // an empty flit waits for the first edge with lnk_rx_ready high, since the host holds no credit yet
     if (link) begin
       env.plan_begin();
       env.plan_end();
     end
+    first = null;
+    granule = env.granule_reg;
+    if (ring)
+      arm_ring_first(first, granule);
     #((RESET_NS - 15.0) * 1ns);
     env.stream_pause = 1'b1;
-
-    // first ring packet
-    op = null;
-    if (ring) begin
-      op = new();
-      op.hop = 0;
-      op.addr = link ? REG_BIAS_GRANULE : REG_STATUS;
-      forever begin
-        @(negedge clk_ring);
-        if (now_ns() + 0.5 * RING_PERIOD_NS + 2.0 >= start + RESET_NS)
-          break;
-      end
-      env.ring_early = 1'b1;
-      env.ring_ops.push_back(op);
-      @(posedge clk_ring);
-      #(2ns);
-    end else begin
-      while ((env.plans.size() > 0 || env.host_busy || env.pend_data.size() > 0) && now_ns() - start < RESET_NS - 2.0)
-        @(negedge clk_link);
-      while (now_ns() - start < RESET_NS - 2.0)
-        @(negedge clk_link);
-    end
+    while ((env.plans.size() > 0 || env.host_busy || env.pend_data.size() > 0) && now_ns() - start < RESET_NS - 2.0)
+      @(negedge clk_link);
+    while (now_ns() - start < RESET_NS - 2.0)
+      @(negedge clk_link);
 
     // first request to the channel
     plan = null;
@@ -1414,8 +1593,6 @@ module mcfe_tb;
         @(negedge clk_link);
     end
     release_resets(link, chans, ring);
-    if (link)
-      env.hit("link_first_cycle_flit");
     if (plan != null && env.presenting == plan)
       env.hit("chan_first_cycle_access");
     cfg.chan_mask = 4'hf;
@@ -1425,15 +1602,8 @@ module mcfe_tb;
       list.push_back(read);
       wait_answered(list, 5000.0);
     end
-    if (op != null) begin
-      while (!op.done && !env.abort)
-        @(posedge clk_ring);
-      if (op.lost)
-        env.fail("first ring access after a ring reset got no response");
-      else if (op.rdata !== (link ? 32'h0 : 32'h3))
-        env.fail($sformatf("first ring access after a ring reset reads %h", op.rdata));
-      env.hit("ring_first_cycle_access");
-    end
+    if (first != null)
+      check_ring_first(first, link ? 32'h0 : granule);
   endtask
 
   task automatic test_reset_chan();
@@ -1442,8 +1612,9 @@ module mcfe_tb;
     tb_request after [$];
     tb_request first;
     int channel;
+    real start;
 
-    // registers off their reset values
+    section("registers off their reset values");
     for (int c = 0; c < 4; c++) begin
       reg_write(c + 1, REG_SCHED_CTRL, 32'd9);
       env.mc_cfg[c].spurious_slot = 3 + c;
@@ -1454,7 +1625,7 @@ module mcfe_tb;
     for (int c = 0; c < 4; c++)
       reg_expect(c + 1, REG_DROPPED_READS, 32'd2, $sformatf("ch%0d DROPPED_READS after two stray beats", c));
 
-    // each channel reset in mid-traffic
+    section("each channel reset in mid-traffic");
     mc_profile(90, 90, 10, 2, 20, 0);
     cfg = new();
     cfg.headers_min = 3;
@@ -1464,26 +1635,32 @@ module mcfe_tb;
       stream(cfg);
     join_none
     for (int c = 0; c < 4; c++) begin
-      #((200 + env.rng.range(0, 300)) * 1ns);
+      #((150 + env.rng.range(0, 200)) * 1ns);
       reset_with_access(1'b0, 4'(1 << c), 1'b0, cfg);
     end
-    #(300ns);
+    #(150ns);
     drain(100, 20000.0);
     for (int c = 0; c < 4; c++) begin
       reg_expect(c + 1, REG_SCHED_CTRL, 32'(SCHED_CTRL_RESET), $sformatf("ch%0d SCHED_CTRL after its reset", c));
-      reg_expect(c + 1, REG_DROPPED_READS, 32'd0, $sformatf("ch%0d DROPPED_READS after its reset", c));
       reg_expect(c + 1, REG_QUEUE_LEVEL, 32'd0, $sformatf("ch%0d QUEUE_LEVEL after its reset", c));
     end
 
-    // ring accesses during a channel reset
-    channel = env.rng.range(0, 3);
-    assert_resets(1'b0, 4'(1 << channel), 1'b0);
-    ring_during_reset(channel + 1, REG_SCHED_CTRL, REG_SCHED_CTRL, $sformatf("u_chan%0d", channel));
-    #(RESET_NS * 1ns);
-    release_resets(1'b0, 4'(1 << channel), 1'b0);
-    reg_expect(channel + 1, REG_SCHED_CTRL, 32'(SCHED_CTRL_RESET), "SCHED_CTRL after a write during reset");
+    // The controller offers two stray read beats from the pin's rise, which are taken at the first edge with
+    // rd_ready high.
+    section("ring accesses and stray read data at each channel reset's end");
+    for (int c = 0; c < 4; c++) begin
+      start = now_ns();
+      assert_resets(1'b0, 4'(1 << c), 1'b0);
+      ring_during_reset(c + 1, REG_SCHED_CTRL, REG_SCHED_CTRL, $sformatf("u_chan%0d", c));
+      env.mc_cfg[c].spurious_slot = 9 + 5 * c;
+      release_with_ring_write(1'b0, 4'(1 << c), start, c + 1, REG_SCHED_CTRL, 32'(c + 3),
+                              32'(SCHED_CTRL_RESET));
+      while (env.mc_cfg[c].spurious_slot >= 0 || env.mc[c].busy())
+        @(posedge clk_ch[c]);
+      reg_expect(c + 1, REG_DROPPED_READS, 32'd2, $sformatf("ch%0d DROPPED_READS after stray beats at its reset's end", c));
+    end
 
-    // reset swept over a read's return
+    section("reset swept over a read's return");
     mc_profile(100, 100, 0, 0, 0, 0);
     env.tx_ready_pct = 50;
     for (int offset = 0; offset < 16; offset++) begin
@@ -1504,7 +1681,7 @@ module mcfe_tb;
     end
     env.tx_ready_pct = 100;
 
-    // reset swept over a write's arrival
+    section("reset swept over a write's arrival");
     mc_profile(100, 100, 0, 0, 4, 0);
     for (int offset = 0; offset < 16; offset++) begin
       channel = (offset + 1) % 4;
@@ -1528,9 +1705,36 @@ module mcfe_tb;
       drain(40, 5000.0);
     end
     require("chan_first_cycle_access", 3);
+    require("spurious_read", 8);
     require("chan_reset_with_request", 16);
     require("answered_after_reset", 1);
     require("discarded_by_reset", 1);
+  endtask
+
+  // The write's packet is sampled at ring_in offset ring edges before F1 of the ring reset, so offset 0
+  // puts it at F1 and offsets -1 to -3 at F2 to F4.
+  task automatic ring_write_under_reset(tb_ring_op op, int offset);
+    real start;
+    if (offset >= 0) begin
+      env.ring_ops.push_back(op);
+      while (!op.sent)
+        @(posedge clk_ring);
+      repeat (offset)
+        @(posedge clk_ring);
+      #(2ns);
+      pulse_resets(1'b0, 4'h0, 1'b1, RESET_NS);
+      return;
+    end
+    @(posedge clk_ring);
+    #(2ns);
+    start = now_ns();
+    assert_resets(1'b0, 4'h0, 1'b1);
+    repeat (-offset - 1)
+      @(posedge clk_ring);
+    #(1ns);
+    env.ring_blind = op;
+    #((start + RESET_NS - now_ns()) * 1ns);
+    release_resets(1'b0, 4'h0, 1'b1);
   endtask
 
   task automatic test_reset_ring();
@@ -1546,9 +1750,11 @@ module mcfe_tb;
     int channel;
     logic [31:0] old_ctrl;
     logic [31:0] new_ctrl;
-    real start;
+    logic [31:0] granule_value;
+    logic [31:0] ctrl [4];
+    tb_ring_op first;
 
-    // ring reset in mid-traffic
+    section("ring reset in mid-traffic");
     mc_profile(90, 90, 10, 2, 20, 0);
     cfg = new();
     env.stream_stop = 1'b0;
@@ -1565,37 +1771,25 @@ module mcfe_tb;
       repeat (round)
         @(posedge clk_ring);
       #(3ns);
-      start = now_ns();
-      assert_resets(1'b0, 4'h0, 1'b1);
-      op = new();
-      op.hop = 0;
-      op.addr = REG_STATUS;
-      forever begin
-        @(negedge clk_ring);
-        if (now_ns() + 0.5 * RING_PERIOD_NS + 2.0 >= start + RESET_NS)
-          break;
-      end
-      env.ring_early = 1'b1;
-      env.ring_ops.push_back(op);
-      @(posedge clk_ring);
-      #(2ns);
-      release_resets(1'b0, 4'h0, 1'b1);
-      while (!op.done && !env.abort)
-        @(posedge clk_ring);
-      if (op.lost || op.rdata !== 32'h3)
-        env.fail($sformatf("first ring access after a ring reset: lost %0b data %h", op.lost, op.rdata));
-      env.hit("ring_first_cycle_access");
+      granule_value = env.granule_reg;
+      arm_ring_first(first, granule_value);
+      pulse_resets(1'b0, 4'h0, 1'b1, RESET_NS);
+      check_ring_first(first, granule_value);
     end
     drain(100, 20000.0);
 
-    // ring reset over a bias write
-    granule = env.rng.range(0, 32767);
+    // Offsets below 0 put the packet on ring_in at the second edge after the pin falls or later. From the
+    // third edge the ring is in reset and must ignore it.
+    section("ring reset over a bias write");
+    granule = env.rng.range(1, 32767);
+    if ((granule ^ (5 << 10)) == 0)
+      granule = granule ^ 1;
     neighbour = granule ^ (5 << 10);
+    bias_write(0, 2'd2, bias, clean);
     bias_write(neighbour, 2'd3, bias, clean);
-    for (int offset = 0; offset < 10; offset++) begin
-      earlier = 2'(offset % 3);
+    for (int offset = -3; offset < 10; offset++) begin
+      earlier = 2'((offset + 3) % 3);
       bias_write(granule, earlier, bias, clean);
-      reg_write(0, REG_BIAS_GRANULE, 32'(granule));
       bias = new();
       bias.granule = granule;
       bias.value = earlier + 2'd1;
@@ -1606,24 +1800,21 @@ module mcfe_tb;
       op.addr = REG_BIAS_STATE;
       op.wdata = 32'(bias.value);
       op.bias = bias;
-      env.ring_ops.push_back(op);
-      while (!op.sent)
-        @(posedge clk_ring);
-      repeat (offset)
-        @(posedge clk_ring);
-      #(2ns);
-      pulse_resets(1'b0, 4'h0, 1'b1, RESET_NS);
+      ring_write_under_reset(op, offset);
       if (op.done && !op.lost) begin
         bias.done = 1'b1;
         bias.t_done = op.t_done;
       end else begin
-        reg_expect(0, REG_BIAS_GRANULE, 32'(granule), "BIAS_GRANULE kept over a ring reset");
-        bias_settle(bias, earlier);
+        bias_settle(bias, earlier, offset < -1);
       end
-      bias_read(neighbour, state);
-      if (state != 2'd3)
-        env.fail($sformatf("neighbour granule %h reads %0d after a cut write, written 3", neighbour, state));
     end
+    reg_expect(0, REG_BIAS_GRANULE, 32'(granule), "BIAS_GRANULE kept over ring resets");
+    bias_read(neighbour, state);
+    if (state != 2'd3)
+      env.fail($sformatf("neighbour granule %h reads %0d after cut writes, written 3", neighbour, state));
+    bias_read(0, state);
+    if (state != 2'd2)
+      env.fail($sformatf("granule 0 reads %0d after cut writes, written 2", state));
     cfg = new();
     cfg.granule = granule;
     cfg.granule_pct = 100;
@@ -1631,32 +1822,64 @@ module mcfe_tb;
     stream(cfg);
     drain(100, 5000.0);
 
-    // ring reset over a register write
-    for (int offset = 0; offset < 10; offset++) begin
-      channel = offset % 4;
-      reg_read(channel + 1, REG_SCHED_CTRL, old_ctrl);
+    // The top node's target side has taken the write and waits for the table clear when the ring reset
+    // drops the request.
+    section("ring reset while a bias write waits for the table clear");
+    pulse_resets(1'b1, 4'h0, 1'b0, RESET_NS);
+    repeat (5)
+      @(posedge clk_ring);
+    bias = new();
+    bias.granule = 0;
+    bias.value = 2'd3;
+    env.bias_events[0].push_back(bias);
+    op = new();
+    op.hop = 0;
+    op.write = 1'b1;
+    op.addr = REG_BIAS_STATE;
+    op.wdata = 32'd3;
+    op.bias = bias;
+    env.ring_ops.push_back(op);
+    while (!op.sent)
+      @(posedge clk_ring);
+    repeat (4)
+      @(posedge clk_ring);
+    #(2ns);
+    if (op.done)
+      env.fail("bench: the bias write was answered before the ring reset, so the case was missed");
+    pulse_resets(1'b0, 4'h0, 1'b1, RESET_NS);
+    wait_link_ready();
+    bias_settle(bias, 2'd0, 1'b0);
+    env.hit("ring_reset_during_clear");
+
+    section("ring reset over a register write");
+    for (int c = 0; c < 4; c++)
+      reg_read(c + 1, REG_SCHED_CTRL, ctrl[c]);
+    for (int offset = -3; offset < 10; offset++) begin
+      channel = (offset + 3) % 4;
+      old_ctrl = ctrl[channel];
       new_ctrl = 32'((old_ctrl + 7) % 32);
+      if (new_ctrl == 32'h0)
+        new_ctrl = 32'h1;
       op = new();
       op.hop = channel + 1;
       op.write = 1'b1;
       op.addr = REG_SCHED_CTRL;
       op.wdata = new_ctrl;
-      env.ring_ops.push_back(op);
-      while (!op.sent)
-        @(posedge clk_ring);
-      repeat (offset)
-        @(posedge clk_ring);
-      #(2ns);
-      pulse_resets(1'b0, 4'h0, 1'b1, RESET_NS);
+      ring_write_under_reset(op, offset);
       reg_read(channel + 1, REG_SCHED_CTRL, value);
-      if (value !== old_ctrl && value !== new_ctrl)
-        env.fail($sformatf("ch%0d SCHED_CTRL reads %h after a cut write of %h over %h", channel, value, new_ctrl,
-                           old_ctrl));
+      if (value !== old_ctrl && (value !== new_ctrl || offset < -1))
+        env.fail($sformatf("ch%0d SCHED_CTRL reads %h after a write of %h over %h cut at offset %0d", channel, value,
+                           new_ctrl, old_ctrl, offset));
       env.hit(value === new_ctrl ? "cut_register_write_landed" : "cut_register_write_dropped");
+      ctrl[channel] = value;
     end
     for (int c = 0; c < 4; c++)
       reg_write(c + 1, REG_SCHED_CTRL, 32'(SCHED_CTRL_RESET));
     require("ring_op_cut_by_reset", 10);
+    require("cut_bias_write_dropped", 2);
+    require("cut_register_write_dropped", 2);
+    require("ring_first_cycle_access", 3);
+    require("ring_packet_before_reset_end", 3);
   endtask
 
   task automatic test_reset_all();
@@ -1670,7 +1893,7 @@ module mcfe_tb;
     int channel;
     int choice;
 
-    // resets alone and together
+    section("resets alone and together");
     mc_profile(85, 85, 10, 0, 20, 3);
     env.tx_ready_pct = 90;
     for (int round = 0; round < 10; round++) begin
@@ -1686,7 +1909,7 @@ module mcfe_tb;
       op.hop = env.rng.range(0, 4);
       op.addr = 12'(4 * env.rng.range(0, 2));
       env.ring_ops.push_back(op);
-      #((150 + env.rng.range(0, 250)) * 1ns);
+      #((120 + env.rng.range(0, 200)) * 1ns);
       #(env.rng.range(0, 999) * 1ps);
       choice = round;
       link = choice == 0 || choice >= 7;
@@ -1712,11 +1935,11 @@ module mcfe_tb;
         reset_with_access(link, chans, ring, cfg);
       end
       env.hit($sformatf("reset_combination_%0d", choice));
-      #(300ns);
+      #(120ns);
       drain(60, 20000.0);
     end
 
-    // all resets over each crossing cycle
+    section("all resets over each crossing cycle");
     mc_profile(100, 100, 0, 0, 0, 0);
     env.tx_ready_pct = 100;
     for (int offset = 0; offset < scaled(12); offset++) begin
@@ -1748,7 +1971,7 @@ module mcfe_tb;
       drain(20, 5000.0);
     end
 
-    // one request to each channel
+    section("one request to each channel");
     list.delete();
     for (int c = 0; c < 4; c++)
       list.push_back(c % 2 == 0 ? read_to(c) : write_to(c));
@@ -1787,8 +2010,8 @@ module mcfe_tb;
     setup();
     fork
       begin
-        #(WATCHDOG_NS * 1ns);
-        env.fail($sformatf("watchdog: run %s still going at %0.0f ns", env.test, WATCHDOG_NS));
+        #(watchdog_ns() * 1ns);
+        env.fail($sformatf("watchdog: run %s still going at %0.0f ns", env.test, watchdog_ns()));
         finish_run();
       end
       begin

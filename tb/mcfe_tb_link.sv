@@ -60,6 +60,11 @@ module mcfe_tb_link (
       // request flits
       if (flit != null && flit.link_epoch != env.link_epoch)
         flit = null;
+      if (rst_link_n && env.rx_first_pending && rx_ready_seen === 1'b1) begin
+        env.rx_first_pending = 1'b0;
+        if (flit != null && lnk_rx_valid)
+          env.hit("link_first_cycle_flit");
+      end
       if (rst_link_n && flit != null && lnk_rx_valid && rx_ready_seen === 1'b1) begin
         for (int part = 0; part < SLOTS_PER_BEAT; part++) begin
           slot = SLOTS_PER_BEAT * beat + part;

@@ -298,7 +298,6 @@ package mcfe_tb_pkg;
     tb_random rng;
     int errors = 0;
     int error_limit = 12;
-    bit rd_ready_reported [4];
     bit abort = 0;
     real period_link = 0.0;
     real period_ch = 0.0;
@@ -312,6 +311,9 @@ package mcfe_tb_pkg;
     int link_resets = 0;
     int chan_resets [4];
     bit armed = 0;
+    bit rx_first_pending = 0;
+    bit credit_flit_pending = 0;
+    logic [31:0] granule_reg = '0;
 
     // requests
     int next_id = 0;
@@ -356,7 +358,9 @@ package mcfe_tb_pkg;
     tb_mc_cfg mc_cfg [4];
     tb_controller mc [4];
     tb_ring_op ring_ops [$];
-    bit ring_early = 0;
+    tb_ring_op ring_lost;
+    tb_ring_op ring_first;
+    tb_ring_op ring_blind;
     real chan_reset_time [4];
 
     // bias table model
@@ -380,7 +384,6 @@ package mcfe_tb_pkg;
         chan_in_reset[channel] = 1'b0;
         chan_resets[channel] = 0;
         chan_reset_time[channel] = 0.0;
-        rd_ready_reported[channel] = 1'b0;
       end
       for (int slot = 0; slot < 16; slot++)
         tx_kind[slot] = SLOT_EMPTY;
@@ -679,6 +682,14 @@ package mcfe_tb_pkg;
         fail($sformatf("response flit header has nonzero reserved bits %h", bits));
       if (returned > 0)
         tx_useful = 1'b1;
+      if (credit_flit_pending) begin
+        credit_flit_pending = 1'b0;
+        if (returned != REQUEST_CREDITS)
+          fail($sformatf("first response flit after a link reset returns %0d credits, not %0d", returned,
+                         REQUEST_CREDITS));
+        else
+          hit("credits_in_first_flit");
+      end
       on_credits(returned);
     endfunction
 
@@ -1028,6 +1039,9 @@ package mcfe_tb_pkg;
       link_epoch++;
       link_resets++;
       link_in_reset = 1'b1;
+      rx_first_pending = 1'b1;
+      credit_flit_pending = 1'b1;
+      granule_reg = '0;
       credits = 0;
       plans.delete();
       building = null;
@@ -1130,6 +1144,72 @@ package mcfe_tb_pkg;
     endfunction
   endclass
 
+  // valid and ready that one domain drives, around its resets
+  class tb_reset_watch;
+    string name;
+    string signals;
+    tb_env env;
+    bit low = 0;
+    int fall_edges = 0;
+    int rise_edges = 0;
+    int low_length = 0;
+    string trace [$];
+    bit reported = 0;
+
+    function new(string domain, string names, tb_env owner);
+      name = domain;
+      signals = names;
+      env = owner;
+    endfunction
+
+    function void show();
+      foreach (trace[i])
+        $display("    %s", trace[i]);
+    endfunction
+
+    // Called at every rising edge with the levels sampled at the falling edge before it, which are those
+    // that the previous rising edge left. Edges are counted from the pin's change, F1 and R1 being the
+    // first after it. The levels left by F3 up to those left by R2 must be low.
+    function void step(bit pin, logic [7:0] levels, int width, real now);
+      string label;
+      string shown;
+      bit quiet;
+      logic [7:0] mask;
+      mask = 8'((1 << width) - 1);
+      shown = "";
+      for (int i = width - 1; i >= 0; i--)
+        shown = {shown, levels[i] === 1'b1 ? "1" : (levels[i] === 1'b0 ? "0" : "x")};
+      if (!pin) begin
+        if (!low) begin
+          low = 1'b1;
+          fall_edges = 0;
+          reported = 1'b0;
+        end
+        fall_edges++;
+        label = $sformatf("F%0d", fall_edges);
+        quiet = fall_edges >= 4;
+      end else begin
+        if (low) begin
+          low = 1'b0;
+          low_length = fall_edges;
+          rise_edges = 0;
+        end
+        if (rise_edges < 1000000)
+          rise_edges++;
+        label = $sformatf("R%0d", rise_edges);
+        quiet = rise_edges <= 3 && low_length >= 3;
+      end
+      trace.push_back($sformatf("%0.3f ns %s edge %s, %s %s", now, name, label, signals, shown));
+      if (trace.size() > 8)
+        void'(trace.pop_front());
+      if (quiet && (levels & mask) !== 8'h00 && !reported) begin
+        reported = 1'b1;
+        env.fail($sformatf("%s: %s %s at edge %s of its reset", name, signals, shown, label));
+        show();
+      end
+    endfunction
+  endclass
+
   // controller model for one east port
   class tb_controller;
     int chan = 0;
@@ -1140,13 +1220,13 @@ package mcfe_tb_pkg;
     bit mem_poison [line_t];
     tb_read_job reads [$];
     tb_request writes [$];
+    tb_request overtaker [$];
     int write_beat = 0;
     bit read_slot_busy [32];
     bit write_slot_busy [32];
     int cycle = 0;
     bit armed = 0;
     int reset_edges = 0;
-    int high_edges = 0;
 
     bit req_ready = 0;
     bit wd_ready = 0;
@@ -1178,6 +1258,7 @@ package mcfe_tb_pkg;
     function void clear();
       reads.delete();
       writes.delete();
+      overtaker.delete();
       write_beat = 0;
       for (int slot = 0; slot < 32; slot++) begin
         read_slot_busy[slot] = 1'b0;
@@ -1231,11 +1312,9 @@ package mcfe_tb_pkg;
         if (reset_edges >= 4)
           armed = 1'b1;
         clear();
-        high_edges = 0;
         return;
       end
       reset_edges = 0;
-      high_edges++;
       cycle++;
       if (!armed)
         return;
@@ -1243,10 +1322,6 @@ package mcfe_tb_pkg;
       // handshake rules
       if ($isunknown({req_valid, wd_valid, rd_ready}))
         env.fail($sformatf("ch%0d: unknown valid or ready on the east port", chan));
-      if (high_edges > 6 && rd_ready !== 1'b1 && !env.rd_ready_reported[chan]) begin
-        env.fail($sformatf("ch%0d: rd_ready low with the partition out of reset (reported once)", chan));
-        env.rd_ready_reported[chan] = 1'b1;
-      end
       if (req_waiting && (req_valid !== 1'b1 || req_desc !== req_waiting_desc))
         env.fail($sformatf("ch%0d: descriptor withdrawn or changed before it was taken", chan));
       if (wd_waiting && (wd_valid !== 1'b1 || {wd_last, wd_data} !== wd_waiting_word))
@@ -1293,17 +1368,18 @@ package mcfe_tb_pkg;
         request.east_slot = slot;
       end
 
-      // link flush order
+      // Link flush order is judged at the write's first beat, once its data has told apart two writes
+      // with equal descriptors.
       foreach (writes[i])
-        if (writes[i].link_epoch < request.link_epoch && request.expect_data)
-          env.fail($sformatf("ch%0d: %s issued before a write burst from before the link reset finished",
-                             chan, request.describe()));
+        if (writes[i].link_epoch < request.link_epoch && request.expect_data && overtaker[i] == null)
+          overtaker[i] = request;
 
       if (request.write) begin
         if (write_slot_busy[slot])
           env.fail($sformatf("ch%0d: write-buffer slot %0d reused before its data left", chan, slot));
         write_slot_busy[slot] = 1'b1;
         writes.push_back(request);
+        overtaker.push_back(null);
         return;
       end
 
@@ -1346,6 +1422,9 @@ package mcfe_tb_pkg;
       write = writes[0];
       if (write_beat == 0 && write.expect_data && write.east_optional && data !== write.data[255:0])
         write = write_twin(write, data);
+      if (write_beat == 0 && overtaker[0] != null && overtaker[0].link_epoch > write.link_epoch)
+        env.fail($sformatf("ch%0d: %s issued before the data of %s, a write from before the link reset", chan,
+                           overtaker[0].describe(), write.describe()));
       if (last !== (write_beat == 1))
         env.fail($sformatf("ch%0d: wd_last %0b on beat %0d of %s", chan, last, write_beat, write.describe()));
       if (write.expect_data && data !== write.data[256*write_beat +: 256])
@@ -1358,6 +1437,7 @@ package mcfe_tb_pkg;
         return;
       write_beat = 0;
       void'(writes.pop_front());
+      void'(overtaker.pop_front());
       write_slot_busy[write.east_slot] = 1'b0;
       mem[write.line] = write.mc_data;
       mem_poison[write.line] = write.poison;

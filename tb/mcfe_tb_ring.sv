@@ -14,7 +14,9 @@ module mcfe_tb_ring (
 
   tb_env env;
   tb_ring_op current;
+  tb_ring_op early;
   int waited;
+  int high_edges;
   logic [RING_BITS-1:0] expected;
   logic in_valid_next;
   logic [RING_BITS-1:0] in_data_next;
@@ -25,6 +27,8 @@ module mcfe_tb_ring (
   initial begin
     env = get_env();
     current = null;
+    waited = 0;
+    high_edges = 0;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
     in_valid_next = 1'b0;
@@ -50,14 +54,44 @@ module mcfe_tb_ring (
           env.hit("ring_op_cut_by_reset");
         end
         current = null;
-        if (env.ring_early && env.ring_ops.size() > 0) begin
-          env.ring_early = 1'b0;
-          send(env.ring_ops.pop_front());
+        high_edges = 0;
+        if (env.ring_blind != null) begin
+          early = env.ring_blind;
+          env.ring_blind = null;
+          early.sent = 1'b1;
+          early.lost = 1'b1;
+          early.done = 1'b1;
+          early.t_issue = now + env.period_ring;
+          in_valid_next = 1'b1;
+          in_data_next = {1'b0, early.write, 3'(early.hop), early.addr, early.wdata};
+          env.hit("ring_packet_in_reset");
         end
         continue;
       end
-      if (!env.armed)
+      high_edges++;
+
+      // A packet driven now is sampled at the next edge. The ring takes ring_in from the third edge after
+      // its pin rises, so a packet sampled at the second is sent on purpose and must be lost.
+      if (high_edges == 1 && env.ring_lost != null) begin
+        early = env.ring_lost;
+        env.ring_lost = null;
+        early.sent = 1'b1;
+        early.lost = 1'b1;
+        early.done = 1'b1;
+        early.t_issue = now + env.period_ring;
+        in_valid_next = 1'b1;
+        in_data_next = {1'b0, early.write, 3'(early.hop), early.addr, early.wdata};
+        env.hit("ring_packet_before_reset_end");
         continue;
+      end
+      if (high_edges < 2 || !env.armed)
+        continue;
+      if (high_edges == 2 && env.ring_first != null) begin
+        send(env.ring_first);
+        env.ring_first = null;
+        env.hit("ring_first_cycle_access");
+        continue;
+      end
 
       if ($isunknown(out_valid_seen))
         env.fail("unknown ring_out_valid");
