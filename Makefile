@@ -206,8 +206,8 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 
 signoff: $(addprefix signoff-,$(LEVELS))
 
-# the README's test command; mutants join the sources' checks once the bench passes
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+# the README's test command
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 ci:
 	CI_SIGNOFF_CHECKS=$(CI_SIGNOFF_CHECKS) bash checks/ci.sh
 
