@@ -36,3 +36,4 @@ Records:
   cell changed.
 - ``2026-12-23-chan-signoff.rst``: sign-off of the routed partition.
 - ``2026-12-24-top-placement.rst``: the top's first placements and one run through the clock tree.
+- ``2026-12-24-bench-mutants.rst``: the bench's faults and fixes, then the bench and mutants at both levels.
