@@ -22,7 +22,7 @@ Each figure names the run and commit that gave it. The partition's layout figure
 commit 014d63e; the reset synchronizers have changed since (two stages), so the partition must be routed
 and signed off again. Its whole sign-off run on that layout failed only on the bench of that time, missing
 crossing and latch entries (added since) and the absent record file. Open, in order: the top's clock tree
-and routing with its insertion delay, the survivors of the mutants, coverage, flat timing across the
+and routing with its insertion delay, the survivors of the mutants, the sign-off coverage check, flat timing across the
 hierarchy (it needs the partition's inner crossing exceptions in the flat run), the whole sign-off of both
 levels and RTL freeze.
 
@@ -34,7 +34,7 @@ levels and RTL freeze.
 | All-write stream (review finding 6) | about the full link | 54.02 GB/s | bench `allwrite`, fb094f8 |
 | Testbench runs | all pass | 11 of 11 at the top, 15 of 15 items at the partition | CI sources step, fb094f8 |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 60% / pass; top 66.7% / 65% (open) | runs/2026-12-24-bench-mutants.rst |
-| Coverage | 90% lines and branches | not measured yet (open) | none |
+| Coverage | 90% lines and branches | 368 of 369 lines, 462 of 462 branches by Verilator's own points; the sign-off coverage check not run yet (open) | tb/README.rst |
 | Partition size | 27,000 cells planned | 27,571 cells at QUEUE_DEPTH 48 | trial synthesis, 014d63e |
 | Top size (own logic) | 36,000 planned, 54,000 allowed | 53,424 synthesized cells; size check passes | synthesis of fb094f8 |
 | Partition setup, clk_ch 1.176 ns at SS | ≥ 0 | +65.3 ps routed (sign-off timing groups) | runs/2026-12-23-chan-signoff.rst, 014d63e |
