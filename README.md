@@ -67,10 +67,10 @@ The test command is
 
     make ci
 
-It runs the sources' sign-off checks of both levels (lock, design description and the testbench), the
+It runs the sources' sign-off checks of both levels (lock, design description, the testbench and mutants), the
 partition's flow through placement with its floorplan and placement checks, the equivalence of the placed
 partition with its RTL, the top's synthesis and the early sign-off of both levels, and ends with a line
-that counts passed and failed steps. It takes about six minutes.
+that counts passed and failed steps. With mutants it took about 17 minutes on a 15-core machine.
 
 `make route-mcfe_chan`, `make views-mcfe_chan` and `make place-mcfe_top` build the partition to GDS, its
 views and the placed top. `make signoff` runs the whole sign-off of each level, and `make signoff-checks`
