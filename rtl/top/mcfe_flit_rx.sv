@@ -23,26 +23,29 @@ module mcfe_flit_rx
   localparam int LINE_INDEX_BITS = $clog2(LINE_ENTRIES);
   localparam int LINE_COUNT_BITS = $clog2(LINE_ENTRIES + 1);
 
-  // position of the next beat in its flit
+  // Position of the next beat in its flit, from the last beat taken. lnk_rx_sof arrives late,
+  // so it is only stored here and enters no sum.
   logic        beat_taken;
+  logic        last_sof;
+  logic        last_in_flit;
+  logic [1:0]  last_index;
   logic        in_flit;
   logic [1:0]  beat_index;
   logic [23:0] flit_types;
 
   assign beat_taken = lnk_rx_valid & lnk_rx_ready;
+  assign in_flit = last_sof | (last_in_flit & last_index != 2'd3);
+  assign beat_index = last_sof ? 2'd1 : last_index + 2'd1;
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
-      in_flit <= 1'b0;
-      beat_index <= 2'd0;
+      last_sof <= 1'b0;
+      last_in_flit <= 1'b0;
+      last_index <= 2'd0;
     end else if (beat_taken) begin
-      if (lnk_rx_sof) begin
-        in_flit <= 1'b1;
-        beat_index <= 2'd1;
-      end else if (in_flit) begin
-        in_flit <= beat_index != 2'd3;
-        beat_index <= beat_index + 2'd1;
-      end
+      last_sof <= lnk_rx_sof;
+      last_in_flit <= in_flit;
+      last_index <= beat_index;
     end
   end
 
