@@ -62,6 +62,9 @@ initialize_floorplan -site $core_site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 
+# the macro placer needs the tracks before the memories go in
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
 set core_left $core_margin
 set core_right [expr {$die_width - $core_margin}]
 set core_bottom $core_margin
@@ -70,6 +73,13 @@ set core_top [expr {$die_height - $core_margin}]
 proc place_fixed {inst x y orientation} {
     $inst setOrient $orientation
     $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus FIRM
+}
+
+# A mirrored memory has its M4 pins off the tracks unless it moves by a few nm, which the macro
+# placer does.
+proc place_memory {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
 }
 
@@ -137,25 +147,28 @@ foreach bottom $band_bottoms n {0 1 2 3} {
         foreach slice [lsort -integer -index 0 [dict get $bands $n,$kind]] {
             lassign $slice column inst
             set x [expr {$partition_x - $partition_west_gap - ($column + 1) * $regfile_width - $column * $regfile_channel}]
-            place_fixed $inst [snap $x $placement_grid_x] $y MX
+            place_memory $inst [snap $x $placement_grid_x] $y MX
         }
     }
 }
 
 # bias SRAMs flush with the west edge, two north and two south of the link
 # ports, turned so that their pins face the route unit east of them
+# the two of a pair stand one halo apart, since abutting SRAMs leave their
+# end pins no room for the router
 set link_port_span [expr {([llength [get_ports {lnk_*}]] + 8) * $link_pin_pitch}]
 set middle [expr {($core_top + $core_bottom) / 2.0}]
 set sram_height [to_um [[[lindex $srams 0] getMaster] getHeight]]
+set sram_pitch [expr {$sram_height + $macro_halo}]
 set north [expr {ceil(($middle + $link_port_span / 2.0) / $placement_grid_y) * $placement_grid_y}]
-set south [snap [expr {$middle - $link_port_span / 2.0 - 2 * $sram_height}] $placement_grid_y]
-if {$north + 2 * $sram_height > $core_top || $south < $core_bottom} {
+set south [snap [expr {$middle - $link_port_span / 2.0 - $sram_pitch - $sram_height}] $placement_grid_y]
+if {$north + $sram_pitch + $sram_height > $core_top || $south < $core_bottom} {
     error "floorplan: the bias SRAMs and the link ports need more than the [format %.1f $core_height] um of core height"
 }
 set sram_x [expr {ceil($core_left / $placement_grid_x) * $placement_grid_x}]
 set srams [lsort -index 0 [lmap inst $srams {list [$inst getName] $inst}]]
-foreach pair $srams y [list [expr {$north + $sram_height}] $north [expr {$south + $sram_height}] $south] {
-    place_fixed [lindex $pair 1] $sram_x $y MY
+foreach pair $srams y [list [expr {$north + $sram_pitch}] $north [expr {$south + $sram_pitch}] $south] {
+    place_memory [lindex $pair 1] $sram_x $y MY
 }
 
 # rows keep a halo from every macro, and pieces under 14 um beside a macro are dropped
@@ -173,3 +186,12 @@ foreach row [$block getRows] {
     }
 }
 puts "floorplan: $dropped row pieces under $row_min_width um dropped"
+
+# the global placer keeps the top's cells within reach of the partitions'
+# west pins, since cells that it spreads to the far ends of the channels and
+# into the east strip set the insertion of the link clock; the blockage is
+# soft, so the port buffers still go into the east strip
+set reach [expr {$partition_x + $channel_reach}]
+set blockage [odb::dbBlockage_create $block [to_dbu $reach] [to_dbu $core_bottom] [to_dbu $core_right] [to_dbu $core_top]]
+$blockage setSoft
+puts [format "floorplan: no global placement east of x %.3f um" $reach]

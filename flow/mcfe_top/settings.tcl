@@ -19,6 +19,8 @@ set regfile_channel 4.32
 # leave slivers beside every macro
 set macro_halo 2.16
 set row_min_width 14.0
+# depth of the channels east of the partitions' west edge that the placer may fill
+set channel_reach 40.0
 set hard_blocks [list $partition_master]
 # regfiles keep their pins on the west edge, and the bias SRAMs turn theirs east
 set macro_orientations {MX MY}
@@ -37,11 +39,15 @@ set rail_width 0.018
 set macro_strap_width 0.12
 set macro_strap_pitch 2.16
 set m5_strap_width 0.12
-set m5_strap_pitch 10.8
+set m5_strap_pitch 5.4
 set m6_strap_width 0.288
-set m6_strap_pitch 10.8
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 2.0
+set m6_offset_step 0.108
+set m6_via_clearance 0.1
 set m7_strap_width 0.544
-set m7_strap_pitch 21.6
+set m7_strap_pitch 10.8
 
 # routing; M1 carries only the cells' pins, and M6 and M7 also cross the partitions
 set signal_layers M2-M7
@@ -63,6 +69,12 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 set clock_max_slew 60
+# one buffer for each row of memories on a clock, balanced into the register tree
+set memory_clock_buffer BUFx6f_ASAP7_75t_L
+# buffers in front of a partition's clock pin, up to the mean arrival at the top's registers
+set block_clock_buffer BUFx4f_ASAP7_75t_L
+set block_clock_buffers_max 8
+set block_clock_tolerance 10
 
 # timing repair after the tree
 # shift times all six clocks on one waveform, which makes every chain crossing

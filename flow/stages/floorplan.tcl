@@ -2,7 +2,9 @@ source flow/stages/load.tcl
 
 # outline, rows and keep-outs of the level
 source flow/$design/floorplan.tcl
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+if {![llength [[ord::get_db_block] getTrackGrids]]} {
+    source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # well taps, also at the row ends

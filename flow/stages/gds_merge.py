@@ -22,9 +22,12 @@ layout.read(def_file, options)
 top = layout.top_cell()
 masters = {layout.cell(index).name for index in top.called_cells()}
 
-# cell layouts, merged into the empty cells that the DEF left for each master
+# Cell layouts fill the empty cells that the DEF left for each master. A block's GDS brings its own
+# copies of the standard cells, which are skipped, since adding them would draw every cell twice.
+cell_options = pya.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in gds_files:
-    layout.read(path)
+    layout.read(path, cell_options)
 
 merged = pya.Layout()
 merged.dbu = layout.dbu

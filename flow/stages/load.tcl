@@ -106,6 +106,42 @@ proc router_violations {report} {
     return $count
 }
 
+# clock tree delay inside a hardened block at the slew on its clock pin, read from the tables of its
+# timing view
+proc block_insertion {master port corner kind slew} {
+    set key $master,$corner
+    if {![info exists ::view_text($key)]} {
+        set ::view_text($key) ""
+        foreach lib $::env(LIB_FILES_[string toupper $corner]) {
+            if {[string match ${master}_* [file tail $lib]]} {
+                set channel [open $lib]
+                set ::view_text($key) [read $channel]
+                close $channel
+            }
+        }
+    }
+    set text $::view_text($key)
+    set start [string first "pin(\"$port\")" $text]
+    if {$start >= 0} {
+        set start [string first "timing_type : ${kind}_clock_tree_path;" $text $start]
+    }
+    if {$start < 0 || ![regexp -start $start {cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} $text -> template values]} {
+        error "block insertion: no ${kind}_clock_tree_path for $master/$port at $corner"
+    }
+    set start [string first "lu_table_template($template)" $text]
+    if {$start < 0 || ![regexp -start $start {index_1\("([^"]*)"\)} $text -> index]} {
+        error "block insertion: no template $template in the view of $master"
+    }
+    set index [split $index ,]
+    set values [split $values ,]
+    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
 # netlist for the first stage, the last database after that
 if {$::env(IN_DB) eq ""} {
     read_verilog $::env(SYNTH_NETLIST)

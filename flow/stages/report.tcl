@@ -13,6 +13,47 @@ proc area_um2 {master} {
     expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}
 }
 
+# what a chain of hold cells ends in
+proc hold_load_class {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            return logic
+        }
+        if {[llength [$net getBTerms]]} {
+            return port
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {$load eq $inst || [[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            if {[string match hold* [$load getName]]} {
+                set next $load
+                continue
+            }
+            set master [$load getMaster]
+            if {[$master isBlock]} {
+                return [expr {[$master getName] in $::hard_block_masters ? "block" : "memory"}]
+            }
+            if {[$master isSequential]} {
+                return [expr {[[$iterm getMTerm] getName] eq $::scan_input_pin ? "scan" : "register"}]
+            }
+        }
+        if {$next eq ""} {
+            return logic
+        }
+        set inst $next
+    }
+    return logic
+}
+
 # utilization
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
@@ -159,37 +200,105 @@ puts "== scan enable"
 set scan_net [[$block findBTerm $scan_enable] getNet]
 metric scan_enable_port_fanout [llength [$scan_net getITerms]]
 
-# clock tree: insertion and skew at every corner, and the hold buffers against the level's cap
+# clock tree: insertion and skew, and the hold buffers against the level's cap
 if {$clock_tree_built} {
     puts "== clock tree"
     foreach corner $corners {
-        foreach clock [all_clocks] {
-            set name [get_name $clock]
-            with_output_to_variable text { report_clock_latency -clock $name -corner $corner -digits 1 }
-            puts $text
-            if {![regexp {([\d.]+)\s+([\d.]+) latency\s+([\d.]+) skew} $text -> earliest latest spread]} {
-                error "report: no latency of $name at $corner"
-            }
-            metric clock_latency_${name}_$corner $latest
-            metric clock_skew_${name}_$corner $spread
-        }
-        report_clock_skew -corner $corner -digits 1
+        report_clock_latency -corner $corner -include_internal_latency -digits 1
     }
 
-    # hold repair names its cells hold*
+    # Pin arrivals are the worst over the loaded corners, so the late figures are the first corner's
+    # and the early ones the last corner's. Insertion and skew are properties of the tree, so they are
+    # read without the derates, which the timing above has already applied.
+    unset_timing_derate
+    set late_corner [lindex $corners 0]
+    set early_corner [lindex $corners end]
+    set hard_block_masters [expr {[info exists hard_blocks] ? $hard_blocks : {}}]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set late {}
+        set early {}
+        set memory_late {}
+        set blocks {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {$name ni [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]} {
+                continue
+            }
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] && [$master getName] in $hard_block_masters} {
+                lappend blocks $pin
+            } elseif {[$master isBlock]} {
+                lappend memory_late [get_property $pin arrival_max_rise]
+            } else {
+                lappend late [get_property $pin arrival_max_rise]
+                lappend early [get_property $pin arrival_min_rise]
+            }
+        }
+        if {![llength $late]} {
+            continue
+        }
+        set late_min [tcl::mathfunc::min {*}$late]
+        set late_max [tcl::mathfunc::max {*}$late]
+        set late_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+        metric clock_registers_$name [llength $late]
+        metric clock_latency_${name}_$late_corner [format %.1f $late_max]
+        metric clock_skew_${name}_$late_corner [format %.1f [expr {$late_max - $late_min}]]
+        if {$early_corner ne $late_corner} {
+            set early_min [tcl::mathfunc::min {*}$early]
+            set early_max [tcl::mathfunc::max {*}$early]
+            metric clock_latency_${name}_$early_corner [format %.1f $early_max]
+            metric clock_skew_${name}_$early_corner [format %.1f [expr {$early_max - $early_min}]]
+        }
+
+        # memories against the mean arrival at the registers
+        if {[llength $memory_late]} {
+            set offsets [lmap value $memory_late {expr {$value - $late_mean}}]
+            metric memory_clock_offset_min_${name}_$late_corner [format %.1f [tcl::mathfunc::min {*}$offsets]]
+            metric memory_clock_offset_max_${name}_$late_corner [format %.1f [tcl::mathfunc::max {*}$offsets]]
+        }
+
+        # Across the hierarchy a block's registers lie between the earliest and the latest insertion
+        # of its timing view behind the arrival at its pin.
+        if {[llength $blocks]} {
+            set low $late_min
+            set high $late_max
+            foreach pin $blocks {
+                set arrival [get_property $pin arrival_max_rise]
+                set slew [get_property $pin slew_max_rise]
+                set block_master [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]
+                set port [get_property [get_property $pin liberty_port] name]
+                set low [expr {min($low, $arrival + [block_insertion $block_master $port $late_corner min $slew])}]
+                set high [expr {max($high, $arrival + [block_insertion $block_master $port $late_corner max $slew])}]
+            }
+            metric clock_hierarchy_latency_${name}_$late_corner [format %.1f $high]
+            metric clock_hierarchy_skew_${name}_$late_corner [format %.1f [expr {$high - $low}]]
+        }
+    }
+
+    # hold repair names its cells hold*, and each is counted by the pin that its chain ends in
     puts "== hold buffers"
     set hold_area 0.0
     set hold_cells 0
+    set class_area {memory 0.0 block 0.0 register 0.0 scan 0.0 port 0.0 logic 0.0}
+    set scan_input_pin SI
     foreach inst [$block getInsts] {
-        if {[string match hold* [$inst getName]]} {
-            set hold_area [expr {$hold_area + [area_um2 [$inst getMaster]]}]
-            incr hold_cells
+        if {![string match hold* [$inst getName]]} {
+            continue
         }
+        set area [area_um2 [$inst getMaster]]
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_cells
+        set class [hold_load_class $inst]
+        dict set class_area $class [expr {[dict get $class_area $class] + $area}]
     }
     metric hold_cells $hold_cells
     metric hold_area_um2 [format %.1f $hold_area]
     metric hold_area_pct [format %.2f [expr {100.0 * $hold_area / $cell_area}]]
     metric hold_area_cap_pct $hold_area_cap_pct
+    dict for {class area} $class_area {
+        metric hold_area_${class}_um2 [format %.1f $area]
+    }
 }
 
 # routing, once the router has drawn the wires
