@@ -94,18 +94,18 @@ reason = "lockup latch where scan chain 3 passes from clk_ch to clk_ring"
 [[crossing]]
 scheme = "reset"
 from = ["rst_ch_n"]
-to = ["u_rst_ch.stages"]
+to = ["u_rst_ch.first_stage"]
 reason = "the channel reset pin is asynchronous and reaches only its synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
-to = ["u_rst_ring.stages"]
+to = ["u_rst_ring.first_stage"]
 reason = "the ring reset pin is asynchronous and reaches only its synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_rst_ch.stages[2]"]
+from = ["u_rst_ch.rst"]
 reason = "the ring side of the register node sees the channel domain's reset through its own synchronizer, so that it answers 0 while the target is in reset"
 
 [[crossing]]

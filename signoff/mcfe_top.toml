@@ -44,3 +44,64 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch wherever a top scan chain passes from one clock to another"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n"]
+to = ["u_link_reset.first_stage", "g_band[*].u_xing.u_link_reset.first_stage", "g_band[*].u_xing.u_link_reset_at_chan.first_stage"]
+reason = "the link reset pin is asynchronous and reaches only its synchronizers, one in each clock that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ch*_n"]
+to = ["g_band[*].u_xing.u_chan_reset.first_stage", "g_band[*].u_xing.u_chan_reset_at_link.first_stage"]
+reason = "each channel reset pin is asynchronous and reaches only the synchronizers of its crossing unit, one in each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset.first_stage"]
+reason = "the ring reset pin is asynchronous and reaches only its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_ch*_n", "rst_ring_n"]
+to = ["u_chan*.rst_ch_n", "u_chan*.rst_ring_n"]
+reason = "a partition synchronizes its reset pins inside, which the partition's own run judges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_band[*].u_xing.link_half_rst", "g_band[*].u_xing.chan_half_rst", "u_link_reset.rst"]
+reason = "a crossing unit's half resets, and the link reset into the ring node, cross as levels through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_band[*].u_xing.u_desc_fifo.wr_gray", "g_band[*].u_xing.u_desc_fifo.rd_gray", "g_band[*].u_xing.u_completion_fifo.wr_gray", "g_band[*].u_xing.u_completion_fifo.rd_gray", "g_band[*].u_xing.u_free_fifo.wr_gray", "g_band[*].u_xing.u_free_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_band[*].u_xing.u_response.flush_wait", "u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "flush level of the link reset, and the four-phase request and acknowledge levels of the register node"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_band[*].u_xing.u_desc_fifo.g_word[*].value", "g_band[*].u_xing.u_completion_fifo.g_word[*].value", "g_band[*].u_xing.u_free_fifo.g_word[*].value"]
+reason = "FIFO words, written before the Gray pointer that makes them visible and read only behind the synchronized pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_write", "u_ring_node.hold_wdata", "u_ring_node.hold_addr", "u_ring_node.acknowledge_data"]
+reason = "access words held stable by the four-phase handshake and taken only after the synchronized request or acknowledge changes"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "u_chan*.scan_out", "g_band[*].u_xing.u_side.g_row[*].value"]
+to = ["u_chan*.scan_in", "scan_out"]
+reason = "scan chain inputs and outputs, which move data only in shift mode, where every clock is timed on one waveform"
