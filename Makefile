@@ -170,10 +170,25 @@ build/$(1)/views/$(1)_%.lib: build/$(1)/$$($(1)_view_source).odb build/$(1)/stam
 		DONT_USE_CELLS="$(DONT_USE_LAYOUT)" $(LAYOUT_TOOL) -log build/$(1)/logs/view_$$*.log flow/stages/views.tcl > /dev/null \
 		|| (tail -20 build/$(1)/logs/view_$$*.log; exit 1)
 
-signoff-$(1): route-$(1)
-	signoff run signoff/$(1).toml
+# the whole sign-off of one level, into build/signoff/NAME, where the top's run looks for its partition's
+signoff-$(1): route-$(1) views-$(1)
+	signoff run signoff/$(1).toml -j $(THREADS) $$(SIGNOFF_FLAGS)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) route-$(1) early-$(1) views-$(1) signoff-$(1)
+# hand-off views: GDS, abstract, timing views, netlist, parasitics, constraints of each mode and the
+# hold-buffer report
+handoff-$(1): route-$(1) views-$(1) check-hold-buffers-$(1)
+	@mkdir -p build/handoff/$(1)
+	@$(foreach mode,$(MODES),$$($(1)_env) STAGE=final IN_DB=build/$(1)/final.odb SIGNOFF_MODE=$(mode) \
+		OUT_SDC=build/handoff/$(1)/$(1)_$(mode).sdc $(if $(filter func,$(mode)),OUT_NETLIST=build/handoff/$(1)/$(1).v) \
+		DONT_USE_CELLS="$(DONT_USE_LAYOUT)" $(LAYOUT_TOOL) -log build/$(1)/logs/handoff_$(mode).log \
+		flow/stages/handoff.tcl > /dev/null || (tail -20 build/$(1)/logs/handoff_$(mode).log; exit 1);)
+	@cp build/$(1)/final.gds build/handoff/$(1)/$(1).gds
+	@cp build/$(1)/final.spef build/handoff/$(1)/$(1).spef
+	@cp build/$(1)/views/$(1).lef $(foreach c,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(c).lib) build/handoff/$(1)/
+	@cp $(CHECK_DIR_$(1))/hold_buffers.rst build/handoff/$(1)/$(1)_hold_buffers.rst
+	@ls build/handoff/$(1)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) route-$(1) early-$(1) views-$(1) signoff-$(1) handoff-$(1)
 endef
 
 # one stage: its database and DEF, then a report in each mode and a picture
@@ -204,7 +219,18 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-signoff: $(addprefix signoff-,$(LEVELS))
+# Every level is built and judged, partition first, and then the project's own checks, whatever the
+# earlier ones found. --record writes each run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
+signoff:
+	@failed=""; \
+	for target in $(addprefix signoff-,$(LEVELS)) signoff-checks; do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	echo "make signoff: failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+handoff: $(addprefix handoff-,$(LEVELS))
 
 # the README's test command
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
@@ -214,7 +240,7 @@ ci:
 clean-%:
 	rm -rf build/$*
 
-.PHONY: FORCE signoff ci
+.PHONY: FORCE signoff handoff ci
 
 include checks/signoff/checks.mk
 
