@@ -25,6 +25,14 @@ Run                                Level      Stage reached           WNS (ps)  
 2026-12-24 scan enable at 941 ps   mcfe_top   detailed placement      -374.9    -59,200   +20.4      --        --     13,810.9
 2026-12-24 first placement         mcfe_top   detailed placement      +45.2     0         +21.8      --        --     14,202.7
 2026-12-24 clock tree trial        mcfe_top   tree repair             +0.3      0         +1.0       --        --     15,023.6
+2026-12-24 regfile pins off track  mcfe_top   global route            +8.7      0         +5.1       0         --     15,618.9
+2026-12-24 abutting bias SRAMs     mcfe_top   GDS                     +20.9     0         +3.5       0         2      15,483.3
+2026-12-24 clean route             mcfe_top   GDS                     +35.4     0         +4.8       0         0      15,643.5
+2026-12-24 top timing sign-off     mcfe_top   sign-off, timing only   +35.0     0         +5.6       0         0      15,643.5
+2026-12-24 partition rebuild       mcfe_chan  GDS                     +59.1     0         +7.1       0         0      5,377.7
+2026-12-24 partition sign-off      mcfe_chan  sign-off                +60.1     0         +7.4       0         0      5,377.7
+2026-12-24 receiver change         mcfe_top   GDS                     +38.6     0         +6.0       0         0      16,375.2
+2026-12-24 placement reach         mcfe_top   GDS                     +33.5     0         +5.9       0         0      16,330.3
 =================================  =========  ======================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -36,4 +44,8 @@ Records:
   cell changed.
 - ``2026-12-23-chan-signoff.rst``: sign-off of the routed partition.
 - ``2026-12-24-top-placement.rst``: the top's first placements and one run through the clock tree.
+- ``2026-12-24-top-route.rst``: the top's clock tree, routes and GDS, and the sign-off of its
+  timing.
+- ``2026-12-24-chan-signoff.rst``: the partition built again with the two-stage reset synchronizers,
+  and its whole sign-off run.
 - ``2026-12-24-bench-mutants.rst``: the bench's faults and fixes, then the bench and mutants at both levels.
