@@ -97,7 +97,7 @@ check-flat-timing-$(1): $(CHECK_DIR_$(1))/netlist.v $(call block_netlists,$(1))
 	for mode in $(MODES); do \
 		for corner in $(FLAT_CORNERS); do \
 			log=$(CHECK_DIR_$(1))/flat_timing_$$$${mode}_$$$$corner.log; \
-			$(call check_env,$(1)) SIGNOFF_MODE=$$$$mode CORNER=$$$$corner \
+			$(call check_env,$(1)) SIGNOFF_MODE=$$$$mode CORNER=$$$$corner FLAT_SDC_FILE=constraints/$(1)_flat.sdc \
 				$(LAYOUT_TOOL) checks/signoff/flat_timing.tcl > $$$$log 2>&1 || failed=$$$$((failed + 1)); \
 			$(SHOW_CHECK) $$$$log; \
 		done; \

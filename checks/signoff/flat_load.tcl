@@ -46,13 +46,6 @@ foreach {master netlist spef} $::env(BLOCK_VIEWS) {
 }
 link_design $design
 
-# port budgets count from the tree's mean arrival once the level has a tree
-set channel [open [file join $::env(CHECK_DIR) clock_tree_built]]
-set clock_tree_built [string trim [read $channel]]
-close $channel
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
 read_spef $level_spef
 set block_instances {}
 dict for {master spef} $blocks {
@@ -61,4 +54,22 @@ dict for {master spef} $blocks {
         lappend block_instances [get_full_name $inst]
     }
 }
-puts "loaded: $design, $mode at $corner, [llength $block_instances] partition copies, $parasitics parasitics"
+
+# Port budgets count from the tree's mean arrival once the level has a tree, so the constraints are
+# read after the parasitics, which that arrival needs.
+set channel [open [file join $::env(CHECK_DIR) clock_tree_built]]
+set clock_tree_built [string trim [read $channel]]
+close $channel
+# flat timing takes both levels' exceptions from a set of its own
+set flat_sdc $::env(SDC_FILE)
+if {[info exists ::env(FLAT_SDC_FILE)]} {
+    set flat_sdc $::env(FLAT_SDC_FILE)
+    if {![file exists $flat_sdc]} {
+        puts "FAIL no flat constraints $flat_sdc"
+        exit 1
+    }
+}
+read_sdc $flat_sdc
+set_propagated_clock [all_clocks]
+
+puts "loaded: $design, $mode at $corner, [llength $block_instances] partition copies, $parasitics parasitics, [file tail $flat_sdc]"
