@@ -88,6 +88,11 @@ endef
 
 FORCE:
 
+# Views come from the routed database. CI, which only places the partition, gives VIEW_STAGE=detail_place
+# for the top's synthesis, and the stamp holds the stage, so the views are written again from the
+# routed database afterwards.
+VIEW_STAGE ?= final
+
 # synthesis, placement, routing, views and sign-off of one level
 define level_rules
 $(1)_env = DESIGN=$(1) \
@@ -111,7 +116,7 @@ build/$(1)/stamps/gds.sum: FORCE
 	$$(call stamp,flow/stages/gds_merge.py,$(TECH_LEF) $(CELL_LEFS) $(CELL_GDS) $(LAYER_MAP) $(GDS_ALLOW_EMPTY))
 
 build/$(1)/stamps/views.sum: FORCE
-	$$(call stamp,flow/stages/views.tcl flow/stages/abstract.tcl flow/stages/load.tcl flow/$(1)/settings.tcl constraints/$(1).sdc constraints/$(1)_views.sdc,$$($(1)_env))
+	$$(call stamp,flow/stages/views.tcl flow/stages/abstract.tcl flow/stages/load.tcl flow/$(1)/settings.tcl constraints/$(1).sdc constraints/$(1)_views.sdc,$$($(1)_env) $(VIEW_STAGE))
 
 synth-$(1): build/$(1)/synth.v
 
@@ -151,8 +156,7 @@ build/$(1)/final.gds: build/$(1)/final.def build/$(1)/stamps/gds.sum $(call bloc
 		|| (tail -20 build/$(1)/logs/gds.log; exit 1)
 	@grep -h "^gds" build/$(1)/logs/gds.log
 
-# Views come from the routed database once it exists, else from the placed one.
-$(1)_view_source = $$(if $$(wildcard build/$(1)/final.odb),final,detail_place)
+$(1)_view_source = $(VIEW_STAGE)
 
 views-$(1): build/$(1)/views/$(1).lef $(foreach c,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(c).lib)
 
@@ -185,7 +189,7 @@ handoff-$(1): route-$(1) views-$(1) check-hold-buffers-$(1)
 	@cp build/$(1)/final.gds build/handoff/$(1)/$(1).gds
 	@cp build/$(1)/final.spef build/handoff/$(1)/$(1).spef
 	@cp build/$(1)/views/$(1).lef $(foreach c,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(c).lib) build/handoff/$(1)/
-	@cp $(CHECK_DIR_$(1))/hold_buffers.rst build/handoff/$(1)/$(1)_hold_buffers.rst
+	@cp $$(CHECK_DIR_$(1))/hold_buffers.rst build/handoff/$(1)/$(1)_hold_buffers.rst
 	@ls build/handoff/$(1)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) route-$(1) early-$(1) views-$(1) signoff-$(1) handoff-$(1)
@@ -233,7 +237,7 @@ signoff:
 handoff: $(addprefix handoff-,$(LEVELS))
 
 # the README's test command
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	CI_SIGNOFF_CHECKS=$(CI_SIGNOFF_CHECKS) bash checks/ci.sh
 
