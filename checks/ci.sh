@@ -21,9 +21,39 @@ step() {
     fi
 }
 
-# sign-off of the sources: lock, design description, bench and mutants at both levels
+# A step in the background writes its own log, which is printed when it is collected.
+background=()
+step_background() {
+    local name=$1
+    shift
+    local log="build/ci/${name// /_}.log"
+    mkdir -p build/ci
+    ( "$@" > "$log" 2>&1 ) &
+    background+=("$!:$name:$log")
+}
+
+collect() {
+    local entry pid name log
+    for entry in "${background[@]}"; do
+        IFS=: read -r pid name log <<< "$entry"
+        echo "== $name"
+        if wait "$pid"; then
+            cat "$log"
+            passed=$((passed + 1))
+            echo "== $name: pass"
+        else
+            cat "$log"
+            failed=$((failed + 1))
+            names+=("$name")
+            echo "== $name: FAIL"
+        fi
+    done
+}
+
+# sign-off of the sources at both levels, beside the flow: lock, design description, bench, coverage
+# and mutants
 for level in mcfe_chan mcfe_top; do
-    step "sources $level" signoff run signoff/$level.toml --only "$CI_SIGNOFF_CHECKS" --out build/ci/$level
+    step_background "sources $level" signoff run signoff/$level.toml --only "$CI_SIGNOFF_CHECKS" -j 4 --out build/ci/$level
 done
 
 # partition flow through placement, with its placement and floorplan checks
@@ -34,8 +64,10 @@ step "equivalence mcfe_chan" make eqcheck-mcfe_chan
 
 # constraints and taps of both levels
 step "early mcfe_chan" signoff run signoff/mcfe_chan.toml --early build/mcfe_chan/detail_place.def --out build/ci/early_mcfe_chan
-step "synthesis mcfe_top" make synth-mcfe_top
+step "synthesis mcfe_top" make synth-mcfe_top VIEW_STAGE=detail_place
 step "early mcfe_top" signoff run signoff/mcfe_top.toml --early build/mcfe_top/synth.v --out build/ci/early_mcfe_top
+
+collect
 
 for name in "${names[@]}"; do
     echo "failed: $name"
