@@ -68,6 +68,130 @@ puts "clock tree: $group_index memory clock buffers"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 
+# The chains were stitched by place before the tree, so neighbours on a chain often hang on different
+# leaf buffers, and each such link needs hold delay in shift. In every run of flops linked QN to SI
+# directly, the flops between the first and the last are put in order of their leaf clock net, the
+# nets nearest first, and by place within a net. The ends of each run keep their links.
+set scan_successor {}
+set scan_predecessor {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"} {
+        continue
+    }
+    set previous [$driver getInst]
+    if {[string match SDF* [[$previous getMaster] getName]]} {
+        dict set scan_successor $previous $inst
+        dict set scan_predecessor $inst $previous
+    }
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc nearest {point candidates} {
+    lassign $point x y
+    set best ""
+    set best_distance 0
+    foreach candidate $candidates {
+        lassign [lindex $candidate 1] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+set runs 0
+set links_before 0
+set links_after 0
+set shared_before 0
+set shared_after 0
+dict for {head next} $scan_successor {
+    if {[dict exists $scan_predecessor $head]} {
+        continue
+    }
+    set run [list $head]
+    while {[dict exists $scan_successor [lindex $run end]]} {
+        lappend run [dict get $scan_successor [lindex $run end]]
+    }
+    set leaf_of {}
+    foreach inst $run {
+        dict set leaf_of $inst [[[$inst findITerm CLK] getNet] getName]
+    }
+    for {set i 1} {$i < [llength $run]} {incr i} {
+        incr links_before
+        if {[dict get $leaf_of [lindex $run $i]] eq [dict get $leaf_of [lindex $run [expr {$i - 1}]]]} {
+            incr shared_before
+        }
+    }
+    set tail [lindex $run end]
+    if {[llength $run] >= 4} {
+        set groups {}
+        foreach inst [lrange $run 1 end-1] {
+            dict lappend groups [dict get $leaf_of $inst] [list $inst [inst_center $inst]]
+        }
+        set tail_leaf [dict get $leaf_of $tail]
+        set order [list $head]
+        set point [inst_center $head]
+        set leaf [dict get $leaf_of $head]
+        while {[dict size $groups]} {
+            if {![dict exists $groups $leaf]} {
+                set centers {}
+                dict for {name members} $groups {
+                    if {$name eq $tail_leaf && [dict size $groups] > 1} {
+                        continue
+                    }
+                    set sx 0
+                    set sy 0
+                    foreach member $members {
+                        lassign [lindex $member 1] x y
+                        incr sx $x
+                        incr sy $y
+                    }
+                    lappend centers [list $name [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]]
+                }
+                set leaf [lindex [nearest $point $centers] 0]
+            }
+            set members [dict get $groups $leaf]
+            dict unset groups $leaf
+            while {[llength $members]} {
+                set member [nearest $point $members]
+                set members [lsearch -all -inline -not -exact $members $member]
+                lappend order [lindex $member 0]
+                set point [lindex $member 1]
+            }
+        }
+        lappend order $tail
+        for {set i 1} {$i < [llength $order]} {incr i} {
+            set inst [lindex $order $i]
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect [[[lindex $order [expr {$i - 1}]] findITerm QN] getNet]
+        }
+        set run $order
+        incr runs
+    }
+    for {set i 1} {$i < [llength $run]} {incr i} {
+        incr links_after
+        if {[dict get $leaf_of [lindex $run $i]] eq [dict get $leaf_of [lindex $run [expr {$i - 1}]]]} {
+            incr shared_after
+        }
+    }
+}
+puts "clock tree: $runs scan runs ordered by leaf, links on one leaf net $shared_before of $links_before before, $shared_after of $links_after after"
+
 # The builder takes only part of a hardened block's insertion from its timing view, so the block's
 # registers come early. Buffers go in front of its clock pin until they meet the mean arrival at the
 # top's registers of that clock, read at the slow corner without derates.
