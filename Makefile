@@ -174,8 +174,9 @@ build/$(1)/views/$(1)_%.lib: build/$(1)/$$($(1)_view_source).odb build/$(1)/stam
 		DONT_USE_CELLS="$(DONT_USE_LAYOUT)" $(LAYOUT_TOOL) -log build/$(1)/logs/view_$$*.log flow/stages/views.tcl > /dev/null \
 		|| (tail -20 build/$(1)/logs/view_$$*.log; exit 1)
 
-# the whole sign-off of one level, into build/signoff/NAME, where the top's run looks for its partition's
-signoff-$(1): route-$(1) views-$(1)
+# the whole sign-off of one level, into build/signoff/NAME, where the top's run looks for its partition's.
+# It needs the layout, not the stage reports' bounds, which the own checks judge (check-route-reports).
+signoff-$(1): $(foreach stage,$(ROUTE_STAGES),build/$(1)/reports/$(stage).done) build/$(1)/final.gds views-$(1)
 	signoff run signoff/$(1).toml -j $(THREADS) $$(SIGNOFF_FLAGS)
 
 # hand-off views: GDS, abstract, timing views, netlist, parasitics, constraints of each mode and the

@@ -84,6 +84,11 @@ check-hold-buffers-$(1): $(CHECK_DB_$(1))
 		> $(CHECK_DIR_$(1))/hold_buffers.log 2>&1; \
 		status=$$$$?; $(SHOW_CHECK) $(CHECK_DIR_$(1))/hold_buffers.log; exit $$$$status
 
+check-route-reports-$(1): $(foreach stage,$(ROUTE_STAGES),build/$(1)/reports/$(stage).done)
+	@echo "$(1): stage reports of the routed layout against their bounds"
+	@tclsh checks/placement_reports.tcl build/$(1)/reports final $(MODES)
+	@tclsh checks/route_reports.tcl build/$(1)/reports $(MODES)
+
 check-targets-$(1): $(CHECK_DB_$(1))
 	@mkdir -p $(CHECK_DIR_$(1))
 	@echo "$(1): threshold share, utilization and channels"
@@ -105,7 +110,7 @@ check-flat-timing-$(1): $(CHECK_DIR_$(1))/netlist.v $(call block_netlists,$(1))
 	[ $$$$failed -eq 0 ]
 
 .PHONY: check-scan-shift-$(1) check-reset-x-$(1) check-clock-tree-$(1) check-hold-buffers-$(1) \
-	check-targets-$(1) check-flat-timing-$(1)
+	check-targets-$(1) check-flat-timing-$(1) check-route-reports-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
@@ -118,9 +123,11 @@ check-reset-x: $(addprefix check-reset-x-,$(LEVELS))
 check-clock-tree: $(addprefix check-clock-tree-,$(LEVELS))
 check-hold-buffers: $(addprefix check-hold-buffers-,$(LEVELS))
 check-targets: $(addprefix check-targets-,$(LEVELS))
+check-route-reports: $(addprefix check-route-reports-,$(LEVELS))
 check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_LEVELS))
 
-SIGNOFF_CHECKS = check-scan-shift check-reset-x check-clock-tree check-hold-buffers check-targets check-flat-timing
+SIGNOFF_CHECKS = check-route-reports check-scan-shift check-reset-x check-clock-tree check-hold-buffers check-targets \
+	check-flat-timing
 
 # every check runs, whatever the ones before it found
 signoff-checks:
@@ -132,4 +139,5 @@ signoff-checks:
 	echo "signoff checks: $(words $(SIGNOFF_CHECKS)) run, failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
-.PHONY: check-scan-shift check-reset-x check-clock-tree check-hold-buffers check-targets check-flat-timing signoff-checks
+.PHONY: check-scan-shift check-reset-x check-clock-tree check-hold-buffers check-targets check-flat-timing \
+	check-route-reports signoff-checks
