@@ -141,7 +141,7 @@ def parse_netlist(path, modules):
 
 # chain tracing
 def cell_role(master):
-    for pattern, role in ((r"^SDF", "flop"), (r"^DLL|^DHL", "latch"), (r"^(BUF|HB)", "buffer"), (r"^INV", "inverter")):
+    for pattern, role in ((r"^SDF", "flop"), (r"^DLL|^DHL", "latch"), (r"^(BUF|HB)", "buffer"), (r"^(INV|CKINV)", "inverter")):
         if re.match(pattern, master):
             return role
     return None
