@@ -181,7 +181,8 @@ signoff-$(1): $(foreach stage,$(ROUTE_STAGES),build/$(1)/reports/$(stage).done) 
 
 # hand-off views: GDS, abstract, timing views, netlist, parasitics, constraints of each mode and the
 # hold-buffer report
-handoff-$(1): route-$(1) views-$(1) check-hold-buffers-$(1)
+handoff-$(1): $(foreach stage,$(ROUTE_STAGES),build/$(1)/reports/$(stage).done) build/$(1)/final.gds views-$(1) \
+	check-hold-buffers-$(1)
 	@mkdir -p build/handoff/$(1)
 	@$(foreach mode,$(MODES),$$($(1)_env) STAGE=final IN_DB=build/$(1)/final.odb SIGNOFF_MODE=$(mode) \
 		OUT_SDC=build/handoff/$(1)/$(1)_$(mode).sdc $(if $(filter func,$(mode)),OUT_NETLIST=build/handoff/$(1)/$(1).v) \
