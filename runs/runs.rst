@@ -33,6 +33,11 @@ Run                                Level      Stage reached           WNS (ps)  
 2026-12-24 partition sign-off      mcfe_chan  sign-off                +60.1     0         +7.4       0         0      5,377.7
 2026-12-24 receiver change         mcfe_top   GDS                     +38.6     0         +6.0       0         0      16,375.2
 2026-12-24 placement reach         mcfe_top   GDS                     +33.5     0         +5.9       0         0      16,330.3
+2026-12-24 clean, placed views     mcfe_top   clock tree (stopped)    --        --        --         --        --     --
+2026-12-24 clean, scan by place    mcfe_top   GDS, hold cap missed    +47.1     0         +7.1       0         0      16,449.0
+2026-12-24 clean, leaf order       mcfe_chan  sign-off                +54.7     0         +9.7       0         0      5,285.7
+2026-12-24 clean, leaf order       mcfe_top   sign-off                +21.3     0         +2.3       0         0      15,382.5
+2026-12-24 clean, hold margin 15   mcfe_top   sign-off                +24.1     0         +1.8       0         0      15,376.6
 =================================  =========  ======================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -49,3 +54,5 @@ Records:
 - ``2026-12-24-chan-signoff.rst``: the partition built again with the two-stage reset synchronizers,
   and its whole sign-off run.
 - ``2026-12-24-bench-mutants.rst``: the bench's faults and fixes, then the bench and mutants at both levels.
+- ``2026-12-24-clean-signoff.rst``: ``make signoff`` from a clean checkout, the fixes it called for,
+  and the sign-off of both levels on the frozen RTL.
