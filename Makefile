@@ -238,6 +238,10 @@ signoff:
 
 handoff: $(addprefix handoff-,$(LEVELS))
 
+# the README's picture, the routed top scaled down from the final stage's image
+picture: build/mcfe_top/reports/final.done
+	convert build/mcfe_top/images/final.png -resize 400x -colors 64 PNG8:doc/images/mcfe_top_routed.png
+
 # the README's test command
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
@@ -246,7 +250,7 @@ ci:
 clean-%:
 	rm -rf build/$*
 
-.PHONY: FORCE signoff handoff ci
+.PHONY: FORCE signoff handoff picture ci
 
 include checks/signoff/checks.mk
 

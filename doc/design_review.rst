@@ -104,7 +104,9 @@ models of *Protocol models*, and flow runs by their names in the run table
      - high
      - Die derived from the partitions, channels, edge strips and the top at
        53%, and derived again from the first synthesis.
-     - floorplan check on the top's first floorplan, not yet run
+     - floorplan check on the top's floorplan in CI; the top's floorplan of
+       the frozen RTL puts 52.7% beside the partition stack in a die of
+       247.968 x 321.840 um (run 2026-12-24 clean, hold margin 15)
    * - 11
      - The top's nets into macro inputs each need about 50 ps of hold, and
        delay cells on them would fill most of the top's hold-buffer cap.
@@ -112,8 +114,9 @@ models of *Protocol models*, and flow runs by their names in the run table
      - Each regfile shares leaf clock buffers with the registers that feed
        it, and the partition takes the hold of its ``wb_`` and ``rb_``
        outputs through minimum output delays.
-     - hold-buffer figure of the route reports, runs 2026-12-23 hold in func
-       only and 2026-12-23 first route for the partition, top not yet run
+     - hold-buffer report by net class (own check): top 3.31% of its cell
+       area, 37.3 um2 of it at macro inputs; partition 3.22% (run 2026-12-24
+       clean, hold margin 15)
    * - 12
      - Write headers sent ahead of their data could hang the link input for
        good, with a buffer slot allocated at header arrival and the data

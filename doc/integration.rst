@@ -359,51 +359,42 @@ The ring has no bound on response time.
 Hand-off views
 ==============
 
-The views come from the make targets below. ``LEVEL`` is ``mcfe_chan`` or
-``mcfe_top``, and paths are under ``build/``.
+``make handoff`` gathers the views of both levels in ``build/handoff/LEVEL``,
+where ``LEVEL`` is ``mcfe_chan`` or ``mcfe_top``. It builds what is missing
+first, so from a clean checkout it routes both levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 38 16 28
+   :widths: 22 38 40
 
    * - View
      - File
-     - Target
      - Notes
    * - GDS
-     - ``LEVEL/final.gds``
-     - ``route-LEVEL``
+     - ``LEVEL.gds``
      - The top's GDS takes in the partition's
    * - LEF abstract
-     - ``LEVEL/views/LEVEL.lef``
-     - ``views-LEVEL``
-     - From the routed database, else the placed one
+     - ``LEVEL.lef``
+     - From the routed database
    * - Liberty
-     - ``LEVEL/views/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``views-LEVEL``
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - One corner a session, in func, from ``constraints/LEVEL_views.sdc``
-   * - Netlist, synthesized
-     - ``LEVEL/synth.v``
-     - ``synth-LEVEL``
-     -
-   * - Netlist, routed
-     - ``signoff/LEVEL/layout/final.v``, and ``final.pg.v`` with supplies
-     - ``signoff-LEVEL``
-     - Written by the sign-off run
+   * - Netlist
+     - ``LEVEL.v``
+     - The routed netlist without taps and fill
    * - SPEF
-     - ``LEVEL/final.spef``, and ``signoff/LEVEL/parasitics/SS.spef``,
-       ``TT.spef`` and ``FF.spef``
-     - ``route-LEVEL``, ``signoff-LEVEL``
-     - The sign-off run extracts each corner afresh
+     - ``LEVEL.spef``
+     - Extracted from the routed database. The sign-off run extracts each
+       corner again (``build/signoff/LEVEL/parasitics``)
    * - SDC, func and shift
-     - ``constraints/LEVEL.sdc``
-     -
-     - Source file, mode chosen by ``SIGNOFF_MODE``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Written from ``constraints/LEVEL.sdc`` on the routed database, with
+       propagated clocks and the port budgets counted from the tree's mean
+       arrival
    * - Hold-buffer report
-     - ``LEVEL/reports/final_func.log`` and ``final_shift.log``, section
-       hold buffers
-     - ``route-LEVEL``
-     - Fails the target above the level's cap
+     - ``LEVEL_hold_buffers.rst``
+     - Area of the cells that hold repair added, by net class, against the
+       level's cap
 
 The partition abstracts are the partition's LEF, its three Liberty views and
 its GDS. Its timing views are written without input drivers, because the
@@ -422,68 +413,51 @@ typical-only models with a 10% derate, and their figures are estimates.
 
 The hold-buffer report counts the cells that hold repair adds, with their area
 and their share of the level's standard-cell area, against a cap of 10% at the
-top and 8% in the partition. It gives one figure per level and mode, and is
-not yet broken down by net class.
+top and 8% in the partition. Each cell is counted by the pin that its chain of
+hold cells ends in: a macro input, a port path, a clock crossing, a scan input
+or other logic.
 
 State of the hand-off
 =====================
 
-The partition is routed to GDS and has its views. The top is placed. The
-top's clock tree, routing, GDS, views and sign-off are not done, and neither
-level is signed off. The figures below are taken from *Runs*.
+Both levels are routed to GDS from the frozen RTL (commit 3876654), and
+``make handoff`` writes every view in the table above. Neither level is
+signed off. The figures are those of the sign-off runs in *Runs* (whole
+sign-off from a clean checkout, 2026-12-24).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 24 38 38
 
    * - Item
      - ``mcfe_chan``
      - ``mcfe_top``
-   * - Synthesis
-     - 27,571 cells, 2026-12-23
-     - 48,827 cells, 9,401 um2 of standard cells, 2026-12-24
-   * - Placement
-     - Done
-     - Done, 2026-12-24, +45.2 ps setup and +21.8 ps hold at SS
-   * - Clock tree
-     - Built
-     - One trial, on placement estimates
-   * - Routing and GDS
-     - Routed with 0 violations, GDS written, 2026-12-23
-     - Not done
-   * - LEF and Liberty
-     - Written from the routed database
-     - Not written
-   * - SPEF
-     - Written with the routed database
-     - None
-   * - Timing
-     - +65.3 ps setup and +8.2 ps hold, extracted, both modes
-     - Placement only
+   * - Sign-off verdict
+     - OPEN, on the mutants alone
+     - FAIL on the locked port entry ``ch?_*``, which matches no port;
+       mutants open, and the partition's level open
+   * - Synthesized cells
+     - 27,676
+     - 53,307, with four partitions 163,946 in all
+   * - Die
+     - 128.250 x 65.880 um
+     - 247.968 x 321.840 um
+   * - Setup at SS, hold at FF
+     - +54.7 ps, +9.7 ps
+     - +24.1 ps, +1.8 ps; flat across the hierarchy +8.0 ps and +2.5 ps
    * - Hold buffers
-     - 212.5 um2, 3.96% against 8%
-     - 935.2 um2, 6.22% against 10%, tree trial only
-   * - Sign-off
-     - Whole run failed, timing groups since passed
-     - Early run only, SIGNOFF PARTIAL
+     - 3.22% of the cell area (cap 8%)
+     - 3.31% of the cell area (cap 10%)
+   * - IR drop
+     - 0.19% (share 1%)
+     - 1.40% (share 2%), with the top's M7 straps as the supply
+   * - Power, workload at TT
+     - 4.29 mW
+     - 303.0 mW, 274.4 mW of it in macros
 
-The partition's views were written from its routed layout of 2026-12-23, and
-the top's placement used them. The whole sign-off run of the partition
-passed placement, grid, routing, DRC, LVS, IR drop, timing and equivalence,
-and failed bench, coverage, mutants, gatesim, structure, crossings and
-record. The bench failures come from the testbench, which failed eight of its
-runs on the RTL and on both netlists alike. The partition's configuration
-has since gained its lockup-latch and crossing entries, and the whole run has
-not been repeated.
-
-At the top, the clock tree trial spread the channel clocks over 245 to 281 ps
-and ``clk_link`` over 93 ps at SS, counted over all clock pins with the macros
-and partitions, above the 80 ps within a level. The top trees of ``clk_chN``
-are not yet balanced to the partition's insertion delay. The power grid left
-23 ``VSS`` vias between M5 and M6 out along y = 165.2 um over the partitions.
-The top's early sign-off has one open item, listed in ``signoff/pending``. The
-locked port entry ``ch?_*`` matches no port, so the configuration gives
-``ch0_*`` to ``ch3_*`` the same 530 ps budget in an entry of its own. The views
-target of the top needs ``constraints/mcfe_top_views.sdc``, which does not
-exist yet. Routing, extraction, IR drop, flat timing across the hierarchy and
-the whole sign-off of the top have not been run.
+The top's ``clk_ch0`` reaches its own registers at up to 352.3 ps at SS,
+2.3 ps over the 350 ps within a level, because they are balanced to the
+partition's insertion. Across the hierarchy the clock reaches 373.0 ps with
+49.7 ps of skew. The hold of the link input ports at FF is thin (+1.8 ps in
+sign-off), so the chiplet's minimum input delay on ``lnk_rx_`` must not fall
+below the 0 ps that the constraints assume.
