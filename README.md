@@ -74,7 +74,8 @@ The test command is
 It runs the sources' sign-off checks of both levels (lock, design description, the testbench, coverage
 and mutants) beside the partition's flow through placement with its floorplan and placement checks,
 then the equivalence of the placed partition with its RTL, the top's synthesis and the early sign-off
-of both levels, and ends with a line that counts passed and failed steps.
+of both levels, and ends with a line that counts passed and failed steps. On a 15-core machine it took
+18 minutes (7 passed, 0 failed on commit 8bb2bb9).
 
 `make signoff` builds both levels from the committed files to GDS, runs the `signoff` command on each
 (partition first, with `--record`) and then the project's own checks, and names every target that
