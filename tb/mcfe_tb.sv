@@ -11,6 +11,9 @@ module mcfe_tb;
   localparam real NOMINAL_LINK_NS = 0.941;
   localparam int FLUSH_SETTLE_EDGES = 10;
   localparam int TABLE_CLEAR_EDGES = 256;
+  localparam int SCHED_PACE = 4;
+  localparam int SWEEP_FIRST = 2;
+  localparam int SWEEP_OFFSETS = 9;
 
   tb_env env;
   bit setup_done = 1'b0;
@@ -610,6 +613,43 @@ module mcfe_tb;
     return env.new_request(write, other.line, write && env.rng.chance(10), 4'(env.rng.range(0, 15)));
   endfunction
 
+  function automatic tb_request request_at(int channel, bit write, int bank, int row, int col);
+    return env.new_request(write, line_of(channel, row, bank, col), 1'b0, 4'(env.rng.range(0, 15)));
+  endfunction
+
+  function automatic int other_row(int row);
+    int value;
+    value = env.rng.range(0, 65535);
+    if (value == row)
+      value = (value + 1) % 65536;
+    return value;
+  endfunction
+
+  function automatic void shuffle_banks(ref int banks [$]);
+    int position;
+    int value;
+    banks.delete();
+    for (int bank = 0; bank < 32; bank++)
+      banks.push_back(bank);
+    for (int i = 31; i > 0; i--) begin
+      position = env.rng.range(0, i);
+      value = banks[i];
+      banks[i] = banks[position];
+      banks[position] = value;
+    end
+  endfunction
+
+  function automatic void shuffle_requests(ref tb_request list [$]);
+    int position;
+    tb_request value;
+    for (int i = list.size() - 1; i > 0; i--) begin
+      position = env.rng.range(0, i);
+      value = list[i];
+      list[i] = list[position];
+      list[position] = value;
+    end
+  endfunction
+
   // throughput from the 10% to the 90% answer
   task automatic throughput(string figure, tb_stream_cfg cfg, int total, real goal);
     int base;
@@ -945,6 +985,423 @@ module mcfe_tb;
     require("rx_data_across_flits", 1);
   endtask
 
+  // scheduler order
+  task automatic wait_budget(int channel, real timeout_ns);
+    real start;
+    start = now_ns();
+    while (env.mc_cfg[channel].req_budget > 0 && !env.abort) begin
+      @(posedge clk_ch[channel]);
+      if (now_ns() - start > timeout_ns) begin
+        env.fail($sformatf("ch%0d: %0d descriptors still owed after %0.0f ns", channel,
+                           env.mc_cfg[channel].req_budget, timeout_ns));
+        env.mc_cfg[channel].req_budget = -1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic open_banks(int channel);
+    tb_request list [$];
+    for (int bank = 0; bank < 32; bank++)
+      list.push_back(request_at(channel, 1'b0, bank, env.rng.range(0, 65535), env.rng.range(0, 127)));
+    send_batch(list);
+    wait_answered(list, 3000.0);
+  endtask
+
+  function automatic bit pick_write(ref int writes, input int cap, input int percent = 25);
+    if (writes >= cap || !env.rng.chance(percent))
+      return 1'b0;
+    writes++;
+    return 1'b1;
+  endfunction
+
+  // Six row misses to new rows come first and six more come last. Between them, row hits on the open rows
+  // of half the banks are shuffled with as many row misses, of which two thirds go to the new rows of the
+  // first six. The refill holds the row hits of the other banks, lines of the younger half of the first
+  // batch, and ends with an entry on the new row of each of the last six misses.
+  function automatic void full_mix(int channel, ref tb_request list [$], ref int banks [$], ref int new_rows [$]);
+    tb_controller mc;
+    tb_request middle [$];
+    int writes;
+    int bank;
+    mc = env.mc[channel];
+    shuffle_banks(banks);
+    new_rows.delete();
+    for (int i = 0; i < 32; i++)
+      new_rows.push_back(other_row(mc.bank_row[banks[i]]));
+    writes = 0;
+    list.delete();
+    for (int i = 0; i < 6; i++)
+      list.push_back(request_at(channel, pick_write(writes, 14, 40), banks[i], new_rows[i], env.rng.range(0, 127)));
+    middle.delete();
+    for (int i = 0; i < 18; i++) begin
+      bank = i < 16 ? banks[2 * i] : banks[2 * i - 31];
+      middle.push_back(request_at(channel, pick_write(writes, 14, 10), bank, mc.bank_row[bank], env.rng.range(0, 127)));
+    end
+    for (int i = 0; i < 12; i++)
+      middle.push_back(request_at(channel, pick_write(writes, 14, 40), banks[i % 6], new_rows[i % 6],
+                                  i < 3 ? col_of(list[i].line) : env.rng.range(0, 127)));
+    for (int i = 0; i < 6; i++)
+      middle.push_back(request_at(channel, pick_write(writes, 14, 40), banks[12 + 3 * i], new_rows[12 + 3 * i],
+                                  env.rng.range(0, 127)));
+    shuffle_requests(middle);
+    foreach (middle[i])
+      list.push_back(middle[i]);
+    for (int i = 6; i < 12; i++)
+      list.push_back(request_at(channel, pick_write(writes, 14, 40), banks[i], new_rows[i], env.rng.range(0, 127)));
+  endfunction
+
+  function automatic void refill_mix(int channel, int count, tb_request first [$], int banks [$], int new_rows [$],
+                                     bit again, ref tb_request list [$]);
+    tb_controller mc;
+    tb_request other;
+    int writes;
+    int bank;
+    mc = env.mc[channel];
+    writes = 0;
+    list.delete();
+    if (again) begin
+      while (list.size() < count) begin
+        bank = env.rng.range(0, 31);
+        other = first[env.rng.range(first.size() / 2, first.size() - 1)];
+        if (env.rng.chance(50))
+          list.push_back(env.new_request(pick_write(writes, 4), other.line, 1'b0, 4'(env.rng.range(0, 15))));
+        else
+          list.push_back(request_at(channel, pick_write(writes, 4), bank, mc.bank_row[bank], env.rng.range(0, 127)));
+      end
+      return;
+    end
+    for (int i = 0; i < 14; i++) begin
+      bank = banks[2 * i + 5];
+      list.push_back(request_at(channel, pick_write(writes, 6), bank, mc.bank_row[bank], env.rng.range(0, 127)));
+    end
+    while (list.size() < count - 6) begin
+      other = first[env.rng.range(first.size() / 2, first.size() - 1)];
+      list.push_back(env.new_request(pick_write(writes, 6), other.line, 1'b0, 4'(env.rng.range(0, 15))));
+    end
+    shuffle_requests(list);
+    for (int i = 6; i < 12; i++)
+      list.push_back(request_at(channel, pick_write(writes, 6), banks[i], new_rows[i], env.rng.range(0, 127)));
+  endfunction
+
+  // Two plugs fill the east register and its skid while the controller takes nothing, the first batch then
+  // fills every queue entry, a number of descriptors is let out, and a refill takes the freed entries.
+  // From there the controller takes one descriptor every few clocks, so the order depends on the pick
+  // rule alone, and each descriptor is checked against it.
+  task automatic sched_order(int channel, int limit, int refills [$]);
+    tb_sched check;
+    tb_controller mc;
+    tb_request plugs [$];
+    tb_request first [$];
+    tb_request second [$];
+    tb_request all [$];
+    int banks [$];
+    int new_rows [$];
+    int plug_bank;
+    int picked;
+    logic [31:0] level;
+    check = env.sched[channel];
+    mc = env.mc[channel];
+    if (limit != SCHED_CTRL_RESET)
+      reg_write(channel + 1, REG_SCHED_CTRL, 32'(limit));
+
+    env.mc_cfg[channel].req_budget = 0;
+    plug_bank = env.rng.range(0, 31);
+    for (int i = 0; i < 2; i++)
+      plugs.push_back(request_at(channel, 1'b0, plug_bank, mc.bank_row[plug_bank], env.rng.range(0, 127)));
+    send_batch(plugs);
+    wait_host_idle();
+    #(40ns);
+
+    full_mix(channel, first, banks, new_rows);
+    send_batch(first);
+    wait_host_idle();
+    reg_read(channel + 1, REG_QUEUE_LEVEL, level);
+    if (level !== 32'(REQUEST_CREDITS))
+      env.fail($sformatf("ch%0d QUEUE_LEVEL %0d with %0d requests waiting behind a stalled east port", channel,
+                         level, REQUEST_CREDITS));
+    check.start(2, limit);
+    foreach (first[i])
+      check.add(first[i], 0);
+
+    all = plugs;
+    foreach (first[i])
+      all.push_back(first[i]);
+    env.mc_cfg[channel].req_pace = SCHED_PACE;
+    picked = 0;
+    foreach (refills[r]) begin
+      env.mc_cfg[channel].req_budget = refills[r];
+      wait_budget(channel, 2000.0);
+      #(30ns);
+      picked += refills[r];
+      refill_mix(channel, refills[r], first, banks, new_rows, r > 0, second);
+      foreach (second[i]) begin
+        check.add(second[i], picked);
+        all.push_back(second[i]);
+      end
+      send_batch(second);
+      wait_host_idle();
+      #(60ns);
+    end
+    env.mc_cfg[channel].req_budget = -1;
+    wait_answered(all, 5000.0);
+    if (check.active && check.queue.size() > 0)
+      env.fail($sformatf("ch%0d: %0d entries of a known queue never issued", channel, check.queue.size()));
+    env.note($sformatf("ch%0d: %0d picks checked, %0d past an older ready entry, %0d forced by the limit of %0d",
+                       channel, check.picks, check.bypasses, check.forced, limit));
+    if (check.active && check.picks == all.size() - plugs.size())
+      env.hit("pick_order_checked");
+    check.active = 1'b0;
+    env.mc_cfg[channel].req_pace = 0;
+    if (limit != SCHED_CTRL_RESET)
+      reg_write(channel + 1, REG_SCHED_CTRL, 32'(SCHED_CTRL_RESET));
+  endtask
+
+  // An entry inserted on the edge at which a pick opens another row in its bank. M opens a new row in
+  // bank B while E is inserted, and the east port is released for one descriptor at a swept time after
+  // E was sent. E on the new row must leave next after M. E on the old row leaves before M when it was
+  // in the queue at M's pick, and otherwise after the misses X1 to X3, never between.
+  task automatic insertion_sweep(int first_offset, int offsets);
+    tb_controller mc;
+    tb_request setup [$];
+    tb_request probes [$];
+    tb_request all [$];
+    tb_request miss [4];
+    tb_request late [4];
+    tb_request others [4][3];
+    int banks [$];
+    int row;
+    int column;
+    int offset;
+    bit away;
+    bit in_order;
+    bit ahead;
+    bit behind;
+    for (int round = 0; round < 2 * offsets; round++) begin
+      away = round % 2 == 1;
+      offset = first_offset + round / 2;
+      setup.delete();
+      probes.delete();
+      for (int c = 0; c < 4; c++) begin
+        mc = env.mc[c];
+        shuffle_banks(banks);
+        env.mc_cfg[c].req_budget = 0;
+        for (int i = 0; i < 2; i++)
+          setup.push_back(request_at(c, 1'b0, banks[1], mc.bank_row[banks[1]], env.rng.range(0, 127)));
+        row = other_row(mc.bank_row[banks[0]]);
+        column = env.rng.range(0, 126);
+        miss[c] = request_at(c, 1'b0, banks[0], row, column);
+        setup.push_back(miss[c]);
+        for (int i = 0; i < 3; i++) begin
+          others[c][i] = request_at(c, 1'b0, banks[2+i], other_row(mc.bank_row[banks[2+i]]), env.rng.range(0, 127));
+          setup.push_back(others[c][i]);
+        end
+        late[c] = request_at(c, 1'b0, banks[0], away ? mc.bank_row[banks[0]] : row, column + 1);
+        probes.push_back(late[c]);
+      end
+      send_batch(setup);
+      wait_host_idle();
+      #(40ns);
+      send_batch(probes);
+      while (!late[3].sent && !env.abort)
+        @(posedge clk_link);
+      for (int c = 0; c < 4; c++)
+        env.mc_cfg[c].release_at_ns = late[c].t_sent + real'(offset) * CH_PERIOD_NS;
+      #((real'(offset) * CH_PERIOD_NS + 40.0) * 1ns);
+      for (int c = 0; c < 4; c++)
+        env.mc_cfg[c].req_budget = -1;
+      all = setup;
+      foreach (probes[i])
+        all.push_back(probes[i]);
+      wait_answered(all, 3000.0);
+      if (env.abort)
+        return;
+      for (int c = 0; c < 4; c++) begin
+        in_order = miss[c].t_east < others[c][0].t_east && others[c][0].t_east < others[c][1].t_east &&
+                   others[c][1].t_east < others[c][2].t_east;
+        ahead = late[c].t_east < miss[c].t_east;
+        behind = late[c].t_east > others[c][2].t_east;
+        if (!away && !(in_order && late[c].t_east > miss[c].t_east && late[c].t_east < others[c][0].t_east))
+          env.fail($sformatf("ch%0d offset %0d: a row hit on the row opened at its insertion left out of order (%s)",
+                             c, offset, late[c].describe()));
+        else if (away && !(in_order && (ahead || behind)))
+          env.fail($sformatf("ch%0d offset %0d: a row miss on the row closed at its insertion left between the misses (%s)",
+                             c, offset, late[c].describe()));
+        else if (away && ahead)
+          env.hit($sformatf("edge_ch%0d_ahead", c));
+        else if (away)
+          env.hit($sformatf("edge_ch%0d_behind", c));
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      require($sformatf("edge_ch%0d_ahead", c), 1);
+      require($sformatf("edge_ch%0d_behind", c), 1);
+    end
+  endtask
+
+  // Requests in groups on a few lines, each group in its own pattern of reads and writes, interleaved at
+  // random with single requests to lines of their own.
+  function automatic void line_groups(int channel, int groups, int singles, bit single_write, string patterns [$],
+                                      ref tb_request list [$]);
+    line_t lines [$];
+    string group [$];
+    int position [$];
+    int choice;
+    int left;
+    list.delete();
+    for (int g = 0; g < groups; g++) begin
+      lines.push_back(read_to(channel).line);
+      group.push_back(patterns[env.rng.range(0, patterns.size() - 1)]);
+      position.push_back(0);
+    end
+    left = singles;
+    forever begin
+      choice = env.rng.range(0, groups);
+      if (choice == groups && left > 0) begin
+        list.push_back(single_write ? write_to(channel) : read_to(channel));
+        left--;
+      end else if (choice < groups && position[choice] < group[choice].len()) begin
+        list.push_back(env.new_request(group[choice][position[choice]] == "W", lines[choice], 1'b0,
+                                       4'(env.rng.range(0, 15))));
+        position[choice]++;
+      end else begin
+        choice = -1;
+        for (int g = 0; g < groups; g++)
+          if (position[g] < group[g].len())
+            choice = g;
+        if (choice < 0 && left == 0)
+          break;
+      end
+    end
+  endfunction
+
+  function automatic bit behind_line(tb_request list [$], tb_request request, bit write);
+    foreach (list[i])
+      if (list[i].id < request.id && list[i].write == write && list[i].line == request.line)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Same-line groups behind writes whose data the controller holds, so the write jobs stay full and only
+  // reads can leave. A read that has no older write of its line must be issued, and one that has must not.
+  task automatic blocked_write_order(int channel);
+    string patterns [$];
+    tb_request fill [$];
+    tb_request batch [$];
+    tb_request all [$];
+    patterns = '{"WRRR", "WRRWR", "WWRR", "RWRRR", "WRWRR", "RWR"};
+    env.mc_cfg[channel].hold_wd = 1'b1;
+    for (int i = 0; i < 6; i++)
+      fill.push_back(write_to(channel));
+    send_batch(fill);
+    wait_host_idle();
+    #(30ns);
+    line_groups(channel, 10, 8, 1'b0, patterns, batch);
+    while (batch.size() > REQUEST_CREDITS - fill.size())
+      void'(batch.pop_back());
+    send_batch(batch);
+    wait_host_idle();
+    #(150ns);
+    all = fill;
+    foreach (batch[i])
+      all.push_back(batch[i]);
+    foreach (batch[i]) begin
+      if (batch[i].write)
+        continue;
+      if (behind_line(all, batch[i], 1'b1))
+        env.hit("read_behind_held_write");
+      else if (!batch[i].east_seen)
+        env.fail($sformatf("ch%0d: %s, with no older write to its line, not issued while write data is held",
+                           channel, batch[i].describe()));
+    end
+    env.mc_cfg[channel].hold_wd = 1'b0;
+    wait_answered(all, 5000.0);
+  endtask
+
+  // With the write data held, every write-buffer slot of the channel fills, and the writes beyond them wait
+  // in the band queue. The writes in the queue and those issued must then hold exactly the 32 slots.
+  task automatic write_buffer_full(int channel);
+    tb_request list [$];
+    logic [31:0] level;
+    int issued;
+    env.mc_cfg[channel].hold_wd = 1'b1;
+    for (int i = 0; i < 34; i++)
+      list.push_back(write_to(channel));
+    send_batch(list);
+    #(350ns);
+    reg_read(channel + 1, REG_QUEUE_LEVEL, level);
+    issued = 0;
+    foreach (list[i])
+      if (list[i].east_seen)
+        issued++;
+    if (int'(level) + issued != 32)
+      env.fail($sformatf("ch%0d: %0d writes queued and %0d issued with their data held, 32 write-buffer slots", channel,
+                         level, issued));
+    env.mc_cfg[channel].hold_wd = 1'b0;
+    wait_answered(list, 5000.0);
+  endtask
+
+  // The controller holds every read, so no read slot comes free and exactly 32 reads are issued. A write
+  // behind one of the waiting reads on its line must wait too, and every other write must be issued. Every
+  // read comes back with poison on its first beat only, mostly after an idle cycle, and its response must
+  // carry it.
+  task automatic held_read_order(int channel);
+    string patterns [$];
+    tb_request fill [$];
+    tb_request batch [$];
+    tb_request all [$];
+    int issued;
+    bit open;
+    patterns = '{"RW", "RRW", "RWW", "WRW", "RWRW"};
+    env.mc_cfg[channel].hold_reads = 1'b1;
+    env.mc_cfg[channel].poison_pct = 100;
+    env.mc_cfg[channel].poison_beats = 2'b01;
+    for (int i = 0; i < 32; i++)
+      fill.push_back(read_to(channel));
+    send_batch(fill);
+    for (int waited = 0; waited < 3000; waited++) begin
+      open = 1'b0;
+      foreach (fill[i])
+        if (!fill[i].east_seen)
+          open = 1'b1;
+      if (!open || env.abort)
+        break;
+      @(posedge clk_link);
+    end
+    line_groups(channel, 4, 3, 1'b1, patterns, batch);
+    while (batch.size() > REQUEST_CREDITS - 32)
+      void'(batch.pop_back());
+    send_batch(batch);
+    wait_host_idle();
+    #(200ns);
+    all = fill;
+    foreach (batch[i])
+      all.push_back(batch[i]);
+    issued = 0;
+    foreach (all[i])
+      if (!all[i].write && all[i].east_seen)
+        issued++;
+    if (issued != 32)
+      env.fail($sformatf("ch%0d: %0d reads issued while the controller holds them, 32 read slots", channel, issued));
+    foreach (batch[i]) begin
+      if (!batch[i].write)
+        continue;
+      if (behind_line(all, batch[i], 1'b0))
+        env.hit("write_behind_held_read");
+      else if (!batch[i].east_seen)
+        env.fail($sformatf("ch%0d: %s, with no older read to its line, not issued while every read slot is held",
+                           channel, batch[i].describe()));
+    end
+    env.hit("read_slots_exhausted");
+    env.mc_cfg[channel].hold_reads = 1'b0;
+    env.mc_cfg[channel].rd_gap_pct = 75;
+    env.mc[channel].release_held();
+    wait_answered(all, 5000.0);
+    env.mc_cfg[channel].poison_pct = 0;
+    env.mc_cfg[channel].poison_beats = 2'b00;
+    env.mc_cfg[channel].rd_gap_pct = 0;
+  endtask
+
   task automatic test_ordering();
     tb_request list [$];
     tb_request first;
@@ -1074,6 +1531,28 @@ module mcfe_tb;
     end
     drain(100, 5000.0);
     require("rx_data_across_flits", 8);
+
+    section("pick order of a full queue");
+    mc_profile(100, 100, 0, 0, 4, 0);
+    for (int c = 0; c < 4; c++) begin
+      open_banks(c);
+      sched_order(c, SCHED_CTRL_RESET, '{24});
+      sched_order(c, 0, '{24, 16});
+      if (env.abort)
+        return;
+    end
+    drain(50, 5000.0);
+    require("pick_order_checked", 8);
+
+    section("row opened on the insertion edge");
+    insertion_sweep(SWEEP_FIRST, SWEEP_OFFSETS);
+    drain(50, 5000.0);
+
+    section("same-line order behind held write data");
+    for (int c = 0; c < 4; c++)
+      blocked_write_order(c);
+    drain(100, 5000.0);
+    require("read_behind_held_write", 8);
   endtask
 
   task automatic test_flow();
@@ -1082,7 +1561,6 @@ module mcfe_tb;
     int per_channel [4];
     logic [31:0] level;
     int channel;
-    int issued;
 
     section("controller back-pressure");
     mc_profile(40, 45, 50, 0, 40, 0);
@@ -1121,6 +1599,21 @@ module mcfe_tb;
     if (env.rx_stall_cycles < 10)
       env.fail($sformatf("only %0d request stall cycles seen", env.rx_stall_cycles));
     require("east_rd_stall", 1);
+
+    // With the response flits held, the completion path fills while every channel still streams write
+    // data, and no write completion may be lost.
+    section("write completions held by the link");
+    mc_profile(100, 100, 0, 0, 8, 0);
+    env.tx_hold = 1'b1;
+    list.delete();
+    for (int i = 0; i < REQUEST_CREDITS; i++)
+      list.push_back(write_to(i % 4));
+    send_batch(list);
+    wait_host_idle();
+    #(300ns);
+    env.tx_hold = 1'b0;
+    wait_answered(list, 5000.0);
+    drain(50, 5000.0);
 
     section("credits exhausted");
     for (int c = 0; c < 4; c++) begin
@@ -1175,33 +1668,33 @@ module mcfe_tb;
     end
     drain(100, 5000.0);
 
-    // The controller holds every read, so no read slot comes free and exactly 32 reads are issued.
     section("read slots exhausted");
     channel = env.rng.range(0, 3);
-    env.mc_cfg[channel].hold_reads = 1'b1;
-    list.delete();
-    for (int i = 0; i < 40; i++)
-      list.push_back(read_to(channel));
-    send_batch(list);
-    wait_host_idle();
-    #(250ns);
-    issued = 0;
-    foreach (list[i])
-      if (list[i].east_seen)
-        issued++;
-    if (issued != 32)
-      env.fail($sformatf("ch%0d: %0d reads issued while the controller holds them, 32 read slots", channel, issued));
-    env.hit("read_slots_exhausted");
-    env.mc_cfg[channel].hold_reads = 1'b0;
-    env.mc[channel].release_held();
-    wait_answered(list, 5000.0);
+    for (int round = 0; round < 4; round++)
+      held_read_order((channel + round) % 4);
+    drain(100, 5000.0);
+    require("write_behind_held_read", 4);
+
+    section("same-line order behind held write data");
+    mc_profile(100, 100, 0, 0, 8, 0);
+    for (int round = 0; round < 4; round++)
+      blocked_write_order((channel + round) % 4);
+    drain(100, 5000.0);
+    require("read_behind_held_write", 8);
+
+    section("write buffer full");
+    for (int c = 0; c < 4; c++)
+      write_buffer_full(c);
     drain(100, 5000.0);
     expect_idle_levels();
   endtask
 
   task automatic test_bias();
     tb_stream_cfg cfg;
+    tb_request list [$];
     tb_bias_event bias;
+    line_t line;
+    int base [4];
     bit clean;
     int granule;
     int channel;
@@ -1252,6 +1745,29 @@ module mcfe_tb;
     for (int c = 0; c < 4; c++) begin
       word = dropped[c] >= 32'hfffe ? 32'hffff : dropped[c] + 2;
       reg_expect(c + 1, REG_DROPPED_READS, word, $sformatf("ch%0d DROPPED_READS after two stray beats", c));
+    end
+
+    // One granule in each SRAM gets a state, and requests to every granule that differs from it in one
+    // bit of word or field must still see host bias.
+    section("table addressing");
+    for (int sram = 0; sram < 4; sram++) begin
+      base[sram] = (env.rng.range(0, 8191) << 2) | sram;
+      bias_write(base[sram], 2'(1 + sram % 3), bias, clean);
+      if (!clean)
+        env.fail($sformatf("bias write of granule %h lost", base[sram]));
+    end
+    mc_profile(100, 100, 0, 0, 4, 0);
+    for (int half = 0; half < 2; half++) begin
+      list.delete();
+      for (int sram = 2 * half; sram < 2 * half + 2; sram++) begin
+        for (int index = 1; index < 15; index++) begin
+          line = line_t'(env.rng.next());
+          line[29:15] = 15'(index == 1 ? base[sram] : base[sram] ^ (1 << index));
+          list.push_back(env.new_request(1'b0, line, 1'b0, 4'(env.rng.range(0, 15))));
+        end
+      end
+      send_batch(list);
+      wait_answered(list, 3000.0);
     end
 
     section("poison and metadata");
@@ -1317,6 +1833,8 @@ module mcfe_tb;
 
   task automatic test_reset_link();
     tb_stream_cfg cfg;
+    tb_request held [4];
+    int issued;
     tb_request old_reads [$];
     tb_request list [$];
     tb_request held_write;
@@ -1400,8 +1918,10 @@ module mcfe_tb;
     pulse_resets(1'b1, 4'h0, 1'b0, RESET_NS);
     wait_credits(REQUEST_CREDITS, 3000.0);
     list.delete();
-    foreach (old_reads[i])
+    foreach (old_reads[i]) begin
       list.push_back(same_line(old_reads[i], 1'b0));
+      list.push_back(read_to(old_reads[i].chan));
+    end
     send_batch(list);
     wait_answered(list, 5000.0);
     for (int c = 0; c < 4; c++)
@@ -1411,36 +1931,111 @@ module mcfe_tb;
     for (int c = 0; c < 4; c++)
       reg_expect(c + 1, REG_DROPPED_READS, dropped[c], $sformatf("ch%0d DROPPED_READS after flushed reads", c));
 
+    // Every slot of one channel holds returned data at the reset. The flush frees them all, so with the
+    // controller holding the next reads exactly 32 are issued, and each of them is answered once released.
     section("read data waiting in the read buffer over a link reset");
-    channel = env.rng.range(0, 3);
-    env.tx_hold = 1'b1;
-    list.delete();
-    for (int i = 0; i < 30; i++)
-      list.push_back(read_to(channel));
-    send_batch(list);
-    wait_host_idle();
-    returned = 0;
-    for (int quiet = 0; quiet < 200 && !env.abort; quiet++) begin
-      @(posedge clk_link);
+    for (int c = 0; c < 4; c++) begin
+      env.tx_hold = 1'b1;
+      list.delete();
+      for (int i = 0; i < 32; i++)
+        list.push_back(read_to(c));
+      send_batch(list);
+      wait_host_idle();
+      returned = 0;
+      for (int quiet = 0; quiet < 100 && !env.abort; quiet++) begin
+        @(posedge clk_link);
+        if (env.mc[c].read_beats != returned)
+          quiet = 0;
+        returned = env.mc[c].read_beats;
+      end
       open = 1'b0;
       foreach (list[i])
         if (list[i].rd_returned && !list[i].answered)
           open = 1'b1;
-      if (env.mc[channel].read_beats != returned)
-        quiet = 0;
-      returned = env.mc[channel].read_beats;
+      if (!open)
+        env.fail($sformatf("ch%0d: no read data waited in the read buffer at the link reset", c));
+      pulse_resets(1'b1, 4'h0, 1'b0, RESET_NS);
+      env.tx_hold = 1'b0;
+      wait_link_ready();
+      env.mc_cfg[c].hold_reads = 1'b1;
+      list.delete();
+      for (int i = 0; i < 34; i++)
+        list.push_back(read_to(c));
+      send_batch(list);
+      wait_host_idle();
+      #(150ns);
+      issued = 0;
+      foreach (list[i])
+        if (list[i].east_seen)
+          issued++;
+      if (issued != 32)
+        env.fail($sformatf("ch%0d: %0d reads issued after a link reset while the controller holds them, 32 read slots",
+                           c, issued));
+      env.mc_cfg[c].hold_reads = 1'b0;
+      env.mc[c].release_held();
+      wait_answered(list, 5000.0);
     end
-    if (!open)
-      env.fail("no read data waited in the read buffer at the link reset");
-    pulse_resets(1'b1, 4'h0, 1'b0, RESET_NS);
-    env.tx_hold = 1'b0;
-    wait_link_ready();
-    list.delete();
-    for (int i = 0; i < 32; i++)
-      list.push_back(read_to(channel));
-    send_batch(list);
-    wait_answered(list, 5000.0);
     env.hit("buffered_reads_over_link_reset");
+    drain(100, 5000.0);
+
+    // Every slot waits for the controller at the reset, so no read may be issued after it until the old
+    // data has returned.
+    section("reads in every slot over a link reset");
+    for (int c = 0; c < 4; c++) begin
+      env.mc_cfg[c].hold_reads = 1'b1;
+      list.delete();
+      for (int i = 0; i < 32; i++)
+        list.push_back(read_to(c));
+      send_batch(list);
+      for (int waited = 0; waited < 3000; waited++) begin
+        open = 1'b0;
+        foreach (list[i])
+          if (!list[i].east_seen)
+            open = 1'b1;
+        if (!open || env.abort)
+          break;
+        @(posedge clk_link);
+      end
+      pulse_resets(1'b1, 4'h0, 1'b0, RESET_NS);
+      wait_link_ready();
+      later.delete();
+      for (int i = 0; i < 4; i++)
+        later.push_back(read_to(c));
+      send_batch(later);
+      #(150ns);
+      foreach (later[i])
+        if (later[i].east_seen)
+          env.fail($sformatf("ch%0d: %s issued after a link reset while the controller holds a read in every slot",
+                             c, later[i].describe()));
+      env.mc_cfg[c].hold_reads = 1'b0;
+      env.mc[c].release_held();
+      wait_answered(later, 3000.0);
+    end
+    drain(100, 5000.0);
+
+    section("descriptors held in the east register over a link reset");
+    for (int round = 0; round < 8; round++) begin
+      int c;
+      c = round % 4;
+      env.mc_cfg[c].req_budget = 0;
+      list.delete();
+      for (int i = 0; i <= round / 4; i++)
+        list.push_back(read_to(c));
+      send_batch(list);
+      wait_host_idle();
+      #(40ns);
+      pulse_resets(1'b1, 4'h0, 1'b0, RESET_NS);
+      wait_link_ready();
+      later.delete();
+      later.push_back(read_to(c));
+      later.push_back(read_to((c + 1) % 4));
+      send_batch(later);
+      #(150ns);
+      if (later[1].east_seen)
+        env.fail($sformatf("ch%0d: a later request to ch%0d was issued while the flush could not end", c, (c + 1) % 4));
+      env.mc_cfg[c].req_budget = -1;
+      wait_answered(later, 3000.0);
+    end
     drain(100, 5000.0);
 
     section("write burst held over a link reset");
@@ -1474,6 +2069,75 @@ module mcfe_tb;
     wait_answered(later, 3000.0);
     if (held_write.wd_beats != 2)
       env.fail("the write burst held over the link reset did not finish");
+    drain(100, 5000.0);
+
+    section("write bursts held on every channel over a link reset");
+    list.delete();
+    for (int c = 0; c < 4; c++) begin
+      env.mc_cfg[c].hold_wd = 1'b1;
+      held[c] = write_to(c);
+      list.push_back(held[c]);
+      list.push_back(same_line(held[c], 1'b0));
+    end
+    send_batch(list);
+    for (int c = 0; c < 4; c++)
+      while (!held[c].east_seen && !env.abort)
+        @(posedge clk_link);
+    #(20ns);
+    pulse_resets(1'b1, 4'h0, 1'b0, RESET_NS);
+    wait_credits(REQUEST_CREDITS, 3000.0);
+    later.delete();
+    for (int c = 0; c < 4; c++) begin
+      later.push_back(same_line(held[c], 1'b1));
+      later.push_back(same_line(held[c], 1'b0));
+    end
+    send_batch(later);
+    #(400ns);
+    for (int c = 0; c < 4; c++)
+      if (later[2*c].east_seen || later[2*c+1].east_seen)
+        env.fail($sformatf("ch%0d: requests after the link reset reached the controller ahead of the held write burst", c));
+    for (int c = 0; c < 4; c++)
+      env.mc_cfg[c].hold_wd = 1'b0;
+    wait_answered(later, 3000.0);
+    for (int c = 0; c < 4; c++)
+      if (held[c].wd_beats != 2)
+        env.fail($sformatf("ch%0d: the write burst held over the link reset did not finish", c));
+    drain(100, 5000.0);
+
+    // A write that waits in the partition behind a full east port is discarded by the flush, and the writes
+    // that take the first write-buffer slots after the reset must carry their own data.
+    section("unissued writes over a link reset");
+    list.delete();
+    for (int c = 0; c < 4; c++) begin
+      env.mc_cfg[c].req_budget = 0;
+      list.push_back(read_to(c));
+      list.push_back(read_to(c));
+    end
+    send_batch(list);
+    wait_host_idle();
+    #(40ns);
+    list.delete();
+    for (int c = 0; c < 4; c++)
+      list.push_back(write_to(c));
+    send_batch(list);
+    wait_host_idle();
+    #(60ns);
+    // The east ports open only once the flush has reached the partitions, so the writes are never picked.
+    assert_resets(1'b1, 4'h0, 1'b0);
+    #((RESET_NS / 2.0) * 1ns);
+    for (int c = 0; c < 4; c++)
+      env.mc_cfg[c].req_budget = -1;
+    #((RESET_NS / 2.0) * 1ns);
+    release_resets(1'b1, 4'h0, 1'b0);
+    wait_credits(REQUEST_CREDITS, 3000.0);
+    later.delete();
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 4; i++)
+        later.push_back(write_to(c));
+      later.push_back(same_line(later[later.size() - 1], 1'b0));
+    end
+    send_batch(later);
+    wait_answered(later, 3000.0);
     drain(100, 5000.0);
     require("link_reset_with_request_at_east", 24);
     require("link_first_cycle_flit", 2);

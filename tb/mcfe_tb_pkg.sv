@@ -17,6 +17,7 @@ package mcfe_tb_pkg;
 
   typedef class tb_bias_event;
   typedef class tb_controller;
+  typedef class tb_sched;
 
   function automatic real now_ns();
     return $realtime / 1ns;
@@ -254,6 +255,10 @@ package mcfe_tb_pkg;
     bit hold_req = 0;
     real stall_at_ns = -1.0;
     int spurious_slot = -1;
+    int req_pace = 0;
+    int req_budget = -1;
+    logic [1:0] poison_beats = 2'b00;
+    real release_at_ns = -1.0;
   endclass
 
   class tb_read_job;
@@ -357,6 +362,7 @@ package mcfe_tb_pkg;
     // controller models and ring
     tb_mc_cfg mc_cfg [4];
     tb_controller mc [4];
+    tb_sched sched [4];
     tb_ring_op ring_ops [$];
     tb_ring_op ring_lost;
     tb_ring_op ring_first;
@@ -381,6 +387,7 @@ package mcfe_tb_pkg;
       next_tag = '0;
       for (int channel = 0; channel < 4; channel++) begin
         mc_cfg[channel] = new();
+        sched[channel] = new(channel, this);
         chan_in_reset[channel] = 1'b0;
         chan_resets[channel] = 0;
         chan_reset_time[channel] = 0.0;
@@ -1224,6 +1231,8 @@ package mcfe_tb_pkg;
     int write_beat = 0;
     bit read_slot_busy [32];
     bit write_slot_busy [32];
+    bit bank_open [32];
+    int bank_row [32];
     int cycle = 0;
     bit armed = 0;
     int reset_edges = 0;
@@ -1264,6 +1273,10 @@ package mcfe_tb_pkg;
         read_slot_busy[slot] = 1'b0;
         write_slot_busy[slot] = 1'b0;
       end
+      for (int bank = 0; bank < 32; bank++) begin
+        bank_open[bank] = 1'b0;
+        bank_row[bank] = 0;
+      end
       current = null;
       current_beat = 0;
       req_ready = 1'b0;
@@ -1279,6 +1292,10 @@ package mcfe_tb_pkg;
 
     function bit busy();
       return reads.size() > 0 || writes.size() > 0 || current != null;
+    endfunction
+
+    function bit row_hit(line_t line);
+      return bank_open[bank_of(line)] && bank_row[bank_of(line)] == row_of(line);
     endfunction
 
     function int held();
@@ -1356,6 +1373,12 @@ package mcfe_tb_pkg;
         return;
       end
       slot = int'(desc[MD_SLOT_LSB +: SLOT_INDEX_BITS]);
+      if (cfg.req_budget > 0)
+        cfg.req_budget--;
+      if (env.sched[chan].active)
+        env.sched[chan].observe(desc, this);
+      bank_open[int'(desc[MD_BANK_LSB +: BANK_BITS])] = 1'b1;
+      bank_row[int'(desc[MD_BANK_LSB +: BANK_BITS])] = int'(desc[MD_ROW_LSB +: ROW_BITS]);
       request = env.on_east_desc(chan, desc, now);
       if (request == null) begin
         request = new();
@@ -1403,7 +1426,7 @@ package mcfe_tb_pkg;
         job.poison = mem_poison.exists(request.line) ? mem_poison[request.line] : 1'b0;
       end
       if (cfg.poison_pct > 0 && rng.chance(cfg.poison_pct)) begin
-        job.inject = 2'(rng.range(1, 3));
+        job.inject = cfg.poison_beats != 2'b00 ? cfg.poison_beats : 2'(rng.range(1, 3));
         request.rd_poison_injected = 1'b1;
         env.hit("poison_injected");
       end
@@ -1545,7 +1568,118 @@ package mcfe_tb_pkg;
         cfg.stall_at_ns = -1.0;
         env.hit("one_cycle_stall");
       end
+
+      // paced or counted descriptor transfers
+      if (cfg.release_at_ns >= 0.0 && now >= cfg.release_at_ns) begin
+        cfg.req_budget = 1;
+        cfg.release_at_ns = -1.0;
+      end
+      if (cfg.req_pace > 0 && cycle % cfg.req_pace != 0)
+        req_ready = 1'b0;
+      if (cfg.req_budget == 0)
+        req_ready = 1'b0;
       wd_ready = !cfg.hold_wd && rng.chance(cfg.wd_ready_pct);
+    endfunction
+  endclass
+
+  // Pick rule of the specification for a channel whose queue the bench knows entry by entry. Every entry
+  // is ready except behind an older conflicting entry of its line, because the controller takes one
+  // descriptor every few clocks and read slots and write jobs never run out.
+  class tb_sched;
+    int chan = 0;
+    tb_env env;
+    bit active = 0;
+    int limit = SCHED_CTRL_RESET;
+    int counter = 0;
+    int picks = 0;
+    int skip = 0;
+    int bypasses = 0;
+    int forced = 0;
+    tb_request queue [$];
+    int visible_from [$];
+
+    function new(int channel, tb_env owner);
+      chan = channel;
+      env = owner;
+    endfunction
+
+    function void start(int plugs, int starve_limit);
+      active = 1'b1;
+      skip = plugs;
+      limit = starve_limit;
+      counter = 0;
+      picks = 0;
+      bypasses = 0;
+      forced = 0;
+      queue.delete();
+      visible_from.delete();
+    endfunction
+
+    // an entry joins the candidates from the given pick of the section on
+    function void add(tb_request request, int from_pick);
+      queue.push_back(request);
+      visible_from.push_back(from_pick);
+    endfunction
+
+    function bit ready(int index);
+      for (int i = 0; i < index; i++)
+        if (queue[i].line == queue[index].line && (queue[i].write || queue[index].write))
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function string show(int index);
+      return $sformatf("%s %s", queue[index].describe(), env.mc[chan].row_hit(queue[index].line) ? "hit" : "miss");
+    endfunction
+
+    function void observe(logic [MC_DESC_BITS-1:0] desc, tb_controller mc);
+      int oldest;
+      int hit;
+      int choice;
+      bit write;
+      line_t line;
+      if (skip > 0) begin
+        skip--;
+        return;
+      end
+      write = desc[MD_WRITE];
+      line = line_of(chan, int'(desc[MD_ROW_LSB +: ROW_BITS]), int'(desc[MD_BANK_LSB +: BANK_BITS]),
+                     int'(desc[MD_COL_LSB +: COL_BITS]));
+      oldest = -1;
+      hit = -1;
+      foreach (queue[i]) begin
+        if (visible_from[i] > picks || !ready(i))
+          continue;
+        if (oldest < 0)
+          oldest = i;
+        if (hit < 0 && mc.row_hit(queue[i].line))
+          hit = i;
+      end
+      if (oldest < 0) begin
+        env.fail($sformatf("ch%0d: %s descriptor for line %h at pick %0d, with no entry left to pick", chan,
+                           write ? "write" : "read", line, picks));
+        active = 1'b0;
+        return;
+      end
+      choice = (hit >= 0 && counter < limit) ? hit : oldest;
+      if (queue[choice].line != line || queue[choice].write != write) begin
+        env.fail($sformatf("ch%0d pick %0d: %s to line %h row %h bank %0d issued, the pick rule gives %s", chan,
+                           picks, write ? "write" : "read", line, row_of(line), bank_of(line), show(choice)));
+        $display("    oldest ready %s, starvation count %0d of %0d", show(oldest), counter, limit);
+        active = 1'b0;
+        return;
+      end
+      if (choice == oldest) begin
+        if (counter == limit && hit >= 0 && hit != oldest)
+          forced++;
+        counter = 0;
+      end else begin
+        counter++;
+        bypasses++;
+      end
+      queue.delete(choice);
+      visible_from.delete(choice);
+      picks++;
     endfunction
   endclass
 
