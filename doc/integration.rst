@@ -422,8 +422,9 @@ State of the hand-off
 
 Both levels are routed to GDS from the frozen RTL (commit 3876654), and
 ``make handoff`` writes every view in the table above. Neither level is
-signed off. The figures are those of the sign-off runs in *Runs* (whole
-sign-off from a clean checkout, 2026-12-24).
+signed off as a whole: the partition gives SIGNOFF PASS, and the top's last
+whole run failed on the locked port entry alone. The figures are those of the
+sign-off runs in *Runs* (whole sign-off from a clean checkout, 2026-12-24).
 
 .. list-table::
    :header-rows: 1
@@ -433,9 +434,10 @@ sign-off from a clean checkout, 2026-12-24).
      - ``mcfe_chan``
      - ``mcfe_top``
    * - Sign-off verdict
-     - OPEN, on the mutants alone
-     - FAIL on the locked port entry ``ch?_*``, which matches no port;
-       mutants open, and the partition's level open
+     - PASS
+     - FAIL on the locked port entry ``ch?_*``, which matches no port; its
+       mutants and the partition's level, open in that run, pass since in
+       runs of their own
    * - Synthesized cells
      - 27,676
      - 53,307, with four partitions 163,946 in all

@@ -96,6 +96,22 @@ while the clock's insertion across the hierarchy, 373.0 ps, meets the 600 ps lim
 crosses the hierarchy. Both the miss and the locked ``ch?_*`` entry are listed in
 ``signoff/pending``.
 
+Bench checks and the partition's sign-off (4684380)
+---------------------------------------------------
+
+The bench then gained checks of the pick order, of link resets over reads, held descriptors and write
+bursts, and of bias-table addressing. On the same layouts ``signoff run --only bench,coverage,mutants``
+read::
+
+    mcfe_chan  PASS  mutants      2 of 2 items passed   (28 of 30 caught, control 20 of 20)
+    mcfe_top   PASS  mutants      2 of 2 items passed   (27 of 30 caught, 2 equivalent, control 17 of 20)
+
+The bench figures were unchanged. The partition's whole sign-off, run again with ``make
+signoff-mcfe_chan`` in the same clone, read ``SIGNOFF PASS mcfe_chan: 26 passed``, and ``signoff run
+signoff/mcfe_top.toml --only levels`` then passed. The top's whole run was not repeated, so its
+last verdict stays the FAIL above, with its mutants and levels items since passed in runs of their
+own.
+
 Figures
 -------
 
@@ -104,7 +120,7 @@ Sign-off figures are at SS for setup and FF for hold, the worst of both modes.
 ===============================  ===================  ===================
 Figure                           mcfe_chan            mcfe_top
 ===============================  ===================  ===================
-Verdict                          OPEN (mutants)       FAIL (sdc), open
+Verdict                          PASS (4684380)       FAIL (sdc), open
 Synthesized cells                27,676               53,307
 Die                              128.250 x 65.880 um  247.968 x 321.840 um
 Setup slack                      +54.7 ps             +24.1 ps
@@ -119,7 +135,7 @@ IR drop                          0.19% (limit 1%)     1.40% (limit 2%)
 Power, workload at TT            4.29 mW              303.0 mW
 DRC beyond the stock markers     0                    0
 Router violations                0                    0
-Mutants caught                   60%, control 70%     70%, control 65%
+Mutants caught                   93.3%, control 100%  90%, control 85%
 Coverage, lines and branches     100%, 100%           99.93%, 99.83%
 ===============================  ===================  ===================
 

@@ -38,6 +38,7 @@ Run                                Level      Stage reached           WNS (ps)  
 2026-12-24 clean, leaf order       mcfe_chan  sign-off                +54.7     0         +9.7       0         0      5,285.7
 2026-12-24 clean, leaf order       mcfe_top   sign-off                +21.3     0         +2.3       0         0      15,382.5
 2026-12-24 clean, hold margin 15   mcfe_top   sign-off                +24.1     0         +1.8       0         0      15,376.6
+2026-12-24 pick-order bench       mcfe_chan  sign-off PASS           +54.7     0         +9.7       0         0      5,285.7
 =================================  =========  ======================  ========  ========  =========  ========  =====  ==========
 
 Records:

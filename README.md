@@ -14,14 +14,16 @@ edge, each channel's eight regfiles in its band, and the four partitions stacked
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 3876654. Both levels are built to GDS
-and judged by `make signoff` from a clean checkout (flow of commit 7b2d978, runs/2026-12-24-clean-signoff.rst):
-the partition's sign-off is OPEN on its mutants alone, and the top's is FAIL on one item, the locked
-port entry `ch?_*`, which matches no port because the sign-off command takes only `*` as a wildcard;
-the project's own entry gives `ch0_*` to `ch3_*` the same budget. Of the project's own checks, all but
-one pass: the top's `clk_ch0` reaches its own registers at 352.3 ps, over the 350 ps within a level,
-because they are balanced to the partition's insertion. Every open item is listed in `signoff/pending`
-with its figure. Still open: the surviving mutants at both levels and that insertion.
+The design is **not signed off** as a whole. The RTL is frozen at commit 3876654. Both levels are built
+to GDS and judged by `make signoff` from a clean checkout (flow of commit 7b2d978,
+runs/2026-12-24-clean-signoff.rst). The partition `mcfe_chan` gives **SIGNOFF PASS** (whole run on the
+bench of 4684380). The top's last whole run, made before the bench's new checks, is FAIL on one item,
+the locked port entry `ch?_*`, which matches no port because the sign-off command takes only `*` as a
+wildcard (the project's own entry gives `ch0_*` to `ch3_*` the same budget), and was open on its
+mutants, which pass since (`--only bench,coverage,mutants` on 4684380), and on the partition's level,
+which passes since. Of the project's own checks all but one pass: the top's `clk_ch0` reaches its own
+registers at 352.3 ps, over the 350 ps within a level, because they are balanced to the partition's
+insertion. Every open item is listed in `signoff/pending` with its figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -29,9 +31,9 @@ with its figure. Still open: the surviving mutants at both levels and that inser
 | Request latency, west to east | ≤ 15.995 ns (7 link + 8 channel clocks) | 14.289 ns | bench `latency`, 7b2d978 |
 | Read return, east to west | ≤ 12.467 ns (5 channel + 7 link clocks) | 9.877 ns | bench `latency`, 7b2d978 |
 | All-write stream (review finding 6) | about the full link | 54.02 GB/s | bench `allwrite`, 7b2d978 |
-| Testbench runs | all pass | 19 of 19 items at the top, 15 of 15 at the partition, RTL and both netlists | sign-off, 7b2d978 |
-| Coverage | 90% lines and branches | top 99.93% / 99.83%, partition 100% / 100% | sign-off coverage, 7b2d978 |
-| Mutants caught | 85% of 30, 70% in control | partition 60% / 70%, top 70% / 65% (open) | sign-off mutants, 7b2d978 |
+| Testbench runs | all pass | 19 of 19 items at the top, 15 of 15 at the partition, RTL and both netlists | sign-off, 4684380 |
+| Coverage | 90% lines and branches | top 99.93% / 99.83%, partition 100% / 100% | sign-off coverage, 7b2d978 and 4684380 |
+| Mutants caught | 85% of 30, 70% in control | partition 28 of 30 (93.3%) / 20 of 20; top 27 of 30 (90%) / 17 of 20 (85%) | sign-off mutants, 4684380 |
 | Partition size | 27,000 cells planned | 27,676 cells at QUEUE_DEPTH 48 | sign-off size, 7b2d978 |
 | Top size (own logic) | 36,000 planned, 54,000 allowed | 53,307 cells | sign-off size, 7b2d978 |
 | Partition setup, clk_ch 1.176 ns at SS | ≥ 0 | +54.7 ps | partition sign-off, 7b2d978 |
@@ -75,7 +77,7 @@ It runs the sources' sign-off checks of both levels (lock, design description, t
 and mutants) beside the partition's flow through placement with its floorplan and placement checks,
 then the equivalence of the placed partition with its RTL, the top's synthesis and the early sign-off
 of both levels, and ends with a line that counts passed and failed steps. On a 15-core machine it took
-18 minutes (7 passed, 0 failed on commit 8bb2bb9).
+15 to 18 minutes (7 passed, 0 failed on commits 8bb2bb9 and 4684380).
 
 `make signoff` builds both levels from the committed files to GDS, runs the `signoff` command on each
 (partition first, with `--record`) and then the project's own checks, and names every target that
