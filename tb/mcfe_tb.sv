@@ -1343,8 +1343,7 @@ module mcfe_tb;
 
   // The controller holds every read, so no read slot comes free and exactly 32 reads are issued. A write
   // behind one of the waiting reads on its line must wait too, and every other write must be issued. Every
-  // read comes back with poison on its first beat only, mostly after an idle cycle, and its response must
-  // carry it.
+  // other read comes back with poison on its first beat only, and each response must carry its own.
   task automatic held_read_order(int channel);
     string patterns [$];
     tb_request fill [$];
@@ -1354,8 +1353,7 @@ module mcfe_tb;
     bit open;
     patterns = '{"RW", "RRW", "RWW", "WRW", "RWRW"};
     env.mc_cfg[channel].hold_reads = 1'b1;
-    env.mc_cfg[channel].poison_pct = 100;
-    env.mc_cfg[channel].poison_beats = 2'b01;
+    env.mc_cfg[channel].poison_alternate = 1'b1;
     for (int i = 0; i < 32; i++)
       fill.push_back(read_to(channel));
     send_batch(fill);
@@ -1394,12 +1392,9 @@ module mcfe_tb;
     end
     env.hit("read_slots_exhausted");
     env.mc_cfg[channel].hold_reads = 1'b0;
-    env.mc_cfg[channel].rd_gap_pct = 75;
     env.mc[channel].release_held();
     wait_answered(all, 5000.0);
-    env.mc_cfg[channel].poison_pct = 0;
-    env.mc_cfg[channel].poison_beats = 2'b00;
-    env.mc_cfg[channel].rd_gap_pct = 0;
+    env.mc_cfg[channel].poison_alternate = 1'b0;
   endtask
 
   task automatic test_ordering();
@@ -1674,6 +1669,7 @@ module mcfe_tb;
       held_read_order((channel + round) % 4);
     drain(100, 5000.0);
     require("write_behind_held_read", 4);
+    require("alternate_poison", 128);
 
     section("same-line order behind held write data");
     mc_profile(100, 100, 0, 0, 8, 0);

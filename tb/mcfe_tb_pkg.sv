@@ -257,7 +257,7 @@ package mcfe_tb_pkg;
     int spurious_slot = -1;
     int req_pace = 0;
     int req_budget = -1;
-    logic [1:0] poison_beats = 2'b00;
+    bit poison_alternate = 0;
     real release_at_ns = -1.0;
   endclass
 
@@ -1229,6 +1229,7 @@ package mcfe_tb_pkg;
     tb_request writes [$];
     tb_request overtaker [$];
     int write_beat = 0;
+    bit poison_next = 0;
     bit read_slot_busy [32];
     bit write_slot_busy [32];
     bit bank_open [32];
@@ -1426,7 +1427,7 @@ package mcfe_tb_pkg;
         job.poison = mem_poison.exists(request.line) ? mem_poison[request.line] : 1'b0;
       end
       if (cfg.poison_pct > 0 && rng.chance(cfg.poison_pct)) begin
-        job.inject = cfg.poison_beats != 2'b00 ? cfg.poison_beats : 2'(rng.range(1, 3));
+        job.inject = 2'(rng.range(1, 3));
         request.rd_poison_injected = 1'b1;
         env.hit("poison_injected");
       end
@@ -1547,6 +1548,14 @@ package mcfe_tb_pkg;
             env.hit("mc_read_choice");
           current = job;
           current_beat = 0;
+
+          // poison on the first beat of every other read returned
+          if (cfg.poison_alternate && job.req != null) begin
+            job.inject = {1'b0, poison_next};
+            job.req.rd_poison_injected = poison_next;
+            poison_next = !poison_next;
+            env.hit("alternate_poison");
+          end
         end
       end
       rd_valid = current != null;
