@@ -60,6 +60,9 @@ set antenna_diode ""
 
 # placement
 set place_density 0.62
+# each band's channel-side crossing cells are fenced in a box of this height
+set fence_height 23.76
+set fence_density 0.6
 set port_max_slew 100
 
 # clock tree
