@@ -102,6 +102,6 @@ reason = "access words held stable by the four-phase handshake and taken only af
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "u_chan*.scan_out", "g_band[*].u_xing.u_side.g_row[*].value"]
+from = ["*"]
 to = ["u_chan*.scan_in", "scan_out"]
-reason = "scan chain inputs and outputs, which move data only in shift mode, where every clock is timed on one waveform"
+reason = "scan chain outputs and the partitions' scan inputs, which move data only in shift mode, where every clock is timed on one waveform; the chains are stitched by place, so a flop of any clock, the top's scan_in or a partition's scan_out can end a chain or feed a partition's chain, and in func such a path carries no data"
