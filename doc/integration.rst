@@ -423,8 +423,9 @@ State of the hand-off
 Both levels are routed to GDS from the frozen RTL (commit 3876654), and
 ``make handoff`` writes every view in the table above. Neither level is
 signed off as a whole: the partition gives SIGNOFF PASS, and the top's last
-whole run failed on the locked port entry alone. The figures are those of the
-sign-off runs in *Runs* (whole sign-off from a clean checkout, 2026-12-24).
+whole run was open on the locked port entry alone. The figures are those of the
+sign-off runs in *Runs* (whole sign-off with fenced crossing units,
+2026-12-24). ``make handoff`` ran on this layout.
 
 .. list-table::
    :header-rows: 1
@@ -435,9 +436,7 @@ sign-off runs in *Runs* (whole sign-off from a clean checkout, 2026-12-24).
      - ``mcfe_top``
    * - Sign-off verdict
      - PASS
-     - FAIL on the locked port entry ``ch?_*``, which matches no port; its
-       mutants and the partition's level, open in that run, pass since in
-       runs of their own
+     - OPEN only on the locked port entry ``ch?_*``, which matches no port
    * - Synthesized cells
      - 27,676
      - 53,307, with four partitions 163,946 in all
@@ -446,20 +445,19 @@ sign-off runs in *Runs* (whole sign-off from a clean checkout, 2026-12-24).
      - 247.968 x 321.840 um
    * - Setup at SS, hold at FF
      - +54.7 ps, +9.7 ps
-     - +24.1 ps, +1.8 ps; flat across the hierarchy +8.0 ps and +2.5 ps
+     - +29.3 ps, +3.7 ps; flat across the hierarchy +12.6 ps and +1.9 ps
    * - Hold buffers
      - 3.22% of the cell area (cap 8%)
-     - 3.31% of the cell area (cap 10%)
+     - 3.76% of the cell area (cap 10%)
    * - IR drop
      - 0.19% (share 1%)
      - 1.40% (share 2%), with the top's M7 straps as the supply
    * - Power, workload at TT
      - 4.29 mW
-     - 303.0 mW, 274.4 mW of it in macros
+     - 305.3 mW, 274.4 mW of it in macros
 
-The top's ``clk_ch0`` reaches its own registers at up to 352.3 ps at SS,
-2.3 ps over the 350 ps within a level, because they are balanced to the
-partition's insertion. Across the hierarchy the clock reaches 373.0 ps with
-49.7 ps of skew. The hold of the link input ports at FF is thin (+1.8 ps in
+The top's channel clocks reach its own registers at 289.0 to 303.1 ps at SS
+and the partitions' registers at up to 336.8 ps, with at most 64.8 ps of skew
+across the hierarchy. The hold of the link input ports at FF is thin (+3.7 ps in
 sign-off), so the chiplet's minimum input delay on ``lnk_rx_`` must not fall
 below the 0 ps that the constraints assume.

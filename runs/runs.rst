@@ -39,6 +39,9 @@ Run                                Level      Stage reached           WNS (ps)  
 2026-12-24 clean, leaf order       mcfe_top   sign-off                +21.3     0         +2.3       0         0      15,382.5
 2026-12-24 clean, hold margin 15   mcfe_top   sign-off                +24.1     0         +1.8       0         0      15,376.6
 2026-12-24 pick-order bench       mcfe_chan  sign-off PASS           +54.7     0         +9.7       0         0      5,285.7
+2026-12-24 crossing fences        mcfe_top   GDS, own clock check    +27.9     0         +3.7       0         0      15,746.5
+2026-12-24 fenced, clean          mcfe_chan  sign-off PASS           +54.7     0         +9.7       0         0      5,285.7
+2026-12-24 fenced, clean          mcfe_top   sign-off OPEN (sdc)     +29.3     0         +3.7       0         0      15,746.5
 =================================  =========  ======================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -57,3 +60,7 @@ Records:
 - ``2026-12-24-bench-mutants.rst``: the bench's faults and fixes, then the bench and mutants at both levels.
 - ``2026-12-24-clean-signoff.rst``: ``make signoff`` from a clean checkout, the fixes it called for,
   and the sign-off of both levels on the frozen RTL.
+- ``2026-12-24-band-fences.rst``: the channel clocks' insertion, traced to crossing units placed far
+  from their bands, and the fences that keep them there.
+- ``2026-12-24-fenced-signoff.rst``: ``make signoff`` from a clean checkout with the fences, the
+  scan-output crossing entry, and the figures of both levels.

@@ -24,16 +24,16 @@ mcfe_top,bench_onechannel_write_beat_pct,32.6
 mcfe_top,bench_read_return_ns,9.877
 mcfe_top,bench_request_latency_ns,14.289
 mcfe_top,bench_sustained_gbps,59.2
-mcfe_top,cell_area_um2,15376.6
+mcfe_top,cell_area_um2,15746.5
 mcfe_top,core_area_um2,78579.9
 mcfe_top,die_area_um2,79806
-mcfe_top,excepted_endpoints,1512
+mcfe_top,excepted_endpoints,1510
 mcfe_top,exceptions,15
-mcfe_top,hold_slack_ns,0.00178
+mcfe_top,hold_slack_ns,0.003696
 mcfe_top,max_delays_ns,10.941
 mcfe_top,period_ns,0.941
-mcfe_top,power_mw,302.963
-mcfe_top,setup_slack_ns,0.0241
+mcfe_top,power_mw,305.325
+mcfe_top,setup_slack_ns,0.029329
 mcfe_top,synth_cells,53307
-mcfe_top,timed_endpoints,105162
-mcfe_top,wire_length_um,1.09265e+06
+mcfe_top,timed_endpoints,105160
+mcfe_top,wire_length_um,1.25364e+06
