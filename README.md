@@ -76,7 +76,8 @@ and mutants) beside the partition's flow through placement with its floorplan an
 then the equivalence of the placed partition with its RTL, the top's synthesis and the early sign-off
 of both levels, and ends with a line that counts passed and failed steps. On a 15-core machine it took
 15 to 18 minutes on a quiet machine (7 passed, 0 failed on commits 8bb2bb9 and 4684380), and 24 to 25 minutes on
-6376c41 and 67e2b9a, each beside a sign-off run (7 passed, 0 failed).
+6376c41 and 67e2b9a, each beside a sign-off run, and on 0dea508 alone (7 passed, 0 failed each).
+The reason for the later runs' longer time was not looked into.
 
 `make signoff` builds both levels from the committed files to GDS, runs the `signoff` command on each
 (partition first, with `--record`) and then the project's own checks, and names every target that
