@@ -34,3 +34,8 @@ name = "clk_ring"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at the starting utilization, from the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 8450

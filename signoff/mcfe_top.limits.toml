@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 54000
 
 [limits]
 ir_drop_pct = 2.0
@@ -60,7 +60,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = "ch?_*"
+name = ["ch0_*", "ch1_*", "ch2_*", "ch3_*"]
 modes = ["func"]
 input_ns = [0.0, 0.53]
 output_ns = [0.0, 0.53]
@@ -109,3 +109,8 @@ max = 15.995
 [[goal]]
 figure = "bench_read_return_ns"
 max = 12.467
+
+# outline at the starting utilization, from the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 79807

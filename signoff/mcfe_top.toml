@@ -15,16 +15,6 @@ sdc = ["constraints/mcfe_top.sdc"]
 name = "shift"
 sdc = ["constraints/mcfe_top.sdc"]
 
-# The locked entry for the controller ports names them ch?_*, which matches no port because the
-# sign-off command takes only * as a wildcard. This entry gives the same budget to each channel.
-[[timing.port]]
-name = ["ch0_*", "ch1_*", "ch2_*", "ch3_*"]
-modes = ["func"]
-input_ns = [0.0, 0.53]
-output_ns = [0.0, 0.53]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
