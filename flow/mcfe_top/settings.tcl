@@ -84,8 +84,9 @@ set block_clock_tolerance 10
 # between domains a hold path to repair
 set hold_modes shift
 set setup_margin 10
-# Hold at the link input ports lost 10 ps from the global routes to the extracted layout, as the mean
-# clock arrival that their budgets count from moved with the routed tree, so the top repairs with 15.
+# Hold at the link input ports falls by about 5 ps from the global routes to the extracted layout, as
+# the tree's arrivals that their budgets count from move with the routed wires, so the top repairs
+# with 15 and the ECO restores what routing takes.
 set hold_margin 15
 set hold_buffer_percent 20
 set hold_area_cap_pct 10

@@ -248,10 +248,10 @@ if {$delay_index} {
 }
 
 # Port budgets count from the tree's mean arrival from here on, so the constraints are read again.
+estimate_parasitics -placement
 mark_clock_tree
 read_constraints
 
-estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
 report_clock_latency -digits 1

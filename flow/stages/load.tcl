@@ -76,11 +76,33 @@ proc add_modes {modes} {
         set_mode $::session_mode
         puts "modes: $mode added, at [join $::corners {, }]"
     }
+
+    # scenes made after the wires were loaded get them too
+    if {[info exists ::parasitics]} {
+        switch $::parasitics {
+            extracted {
+                foreach mode $modes {
+                    foreach corner $::corners {
+                        read_spef -corner ${mode}_$corner [file rootname $::env(IN_DB)].spef
+                    }
+                }
+            }
+            global_routes {
+                estimate_parasitics -global_routing
+            }
+            placement {
+                estimate_parasitics -placement
+            }
+        }
+    }
 }
 
 # Routed stages leave their extracted SPEF beside the database, and each corner reads it. Otherwise the
 # wires are estimated from the global routes or from the placement.
 proc load_parasitics {} {
+    if {[info exists ::parasitics]} {
+        return
+    }
     set spef [file rootname $::env(IN_DB)].spef
     if {[file exists $spef]} {
         foreach corner $::corners {
@@ -151,11 +173,19 @@ if {$::env(IN_DB) eq ""} {
 }
 set clock_tree_built [expr {[odb::dbBoolProperty_find [ord::get_db_block] clock_tree_built] ne "NULL"}]
 
-read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists clock_wire_layer]} {
     set_wire_rc -clock -layer $clock_wire_layer
 }
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Once the tree is built, a port budget counts from the register nearest the tree's mean arrival, and
+# that register is chosen as the constraints are read. The wires are therefore loaded first, so that a
+# session picks it on the same wires that it times, as the sign-off does. Picked on bare nets, it moved
+# by 8 ps between sessions, and hold repaired at one stage was not the hold timed at the next.
+if {$clock_tree_built} {
+    load_parasitics
+}
+read_constraints
 
 run_hook load
