@@ -238,6 +238,18 @@ signoff:
 
 handoff: $(addprefix handoff-,$(LEVELS))
 
+# Power and static IR at each level's full load, from the all-read and all-write runs, beside the
+# sustained workload that the sign-off itself takes.
+LOADS = read write
+define load_rules
+power-$(1)_$(2): $(foreach stage,$(ROUTE_STAGES),build/$(1)/reports/$(stage).done) build/$(1)/final.gds views-$(1)
+	signoff run signoff/$(1)_$(2).toml --only power,ir -j $(THREADS) --out build/signoff/$(1)_$(2)
+
+.PHONY: power-$(1)_$(2)
+endef
+$(foreach level,$(LEVELS),$(foreach load,$(LOADS),$(eval $(call load_rules,$(level),$(load)))))
+power-loads: $(foreach level,$(LEVELS),$(addprefix power-$(level)_,$(LOADS)))
+
 # the README's picture, the routed top scaled down from the final stage's image
 picture: build/mcfe_top/reports/final.done
 	convert build/mcfe_top/images/final.png -resize 400x -colors 64 PNG8:doc/images/mcfe_top_routed.png
@@ -250,7 +262,7 @@ ci:
 clean-%:
 	rm -rf build/$*
 
-.PHONY: FORCE signoff handoff picture ci
+.PHONY: FORCE signoff handoff power-loads picture ci
 
 include checks/signoff/checks.mk
 

@@ -1,0 +1,7 @@
+# power and static IR at full load, in the part of the all-write run where channel 0 alone takes every request
+include = "signoff/mcfe_chan.toml"
+
+[power]
+workload = "test=allwrite,seed=4"
+from_ns = "full_chan_from_ns"
+to_ns = "full_chan_to_ns"
