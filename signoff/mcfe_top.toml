@@ -41,6 +41,15 @@ names = ["scan_lockup_*"]
 reason = "lockup latch wherever a top scan chain passes from one clock to another"
 
 # clock-domain crossings
+# The scan entry comes first, because the first entry that matches takes a crossing: the chains are
+# stitched by place, so a chain can end on a Gray pointer or a FIFO word, whose own entry would then
+# claim its path to scan_out.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["u_chan*.scan_in", "scan_out"]
+reason = "scan chain outputs and the partitions' scan inputs, which move data only in shift mode, where every clock is timed on one waveform; the chains are stitched by place, so a flop of any clock, the top's scan_in or a partition's scan_out can end a chain or feed a partition's chain, and in func such a path carries no data"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_link_n"]
@@ -89,9 +98,3 @@ reason = "FIFO words, written before the Gray pointer that makes them visible an
 scheme = "qualified"
 from = ["u_ring_node.hold_write", "u_ring_node.hold_wdata", "u_ring_node.hold_addr", "u_ring_node.acknowledge_data"]
 reason = "access words held stable by the four-phase handshake and taken only after the synchronized request or acknowledge changes"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["u_chan*.scan_in", "scan_out"]
-reason = "scan chain outputs and the partitions' scan inputs, which move data only in shift mode, where every clock is timed on one waveform; the chains are stitched by place, so a flop of any clock, the top's scan_in or a partition's scan_out can end a chain or feed a partition's chain, and in func such a path carries no data"
