@@ -104,7 +104,7 @@ models of *Protocol models*, and flow runs by their names in the run table
      - high
      - Die derived from the partitions, channels, edge strips and the top at
        53%, and derived again from the first synthesis.
-     - floorplan check on the top's floorplan in CI; the top's floorplan of
+     - floorplan check of ``make place-mcfe_top``; the top's floorplan of
        the frozen RTL puts 52.7% beside the partition stack in a die of
        247.968 x 321.840 um (run 2026-12-24 clean, hold margin 15)
    * - 11

@@ -14,6 +14,10 @@ module mcfe_tb;
   localparam int SCHED_PACE = 4;
   localparam int SWEEP_FIRST = 2;
   localparam int SWEEP_OFFSETS = 9;
+  localparam int RING_PASSING = 12;
+  localparam int STRIDES [4] = '{13, 11, 15, 17};
+  localparam int STRIDE_OFFSETS [4] = '{9, 5, 3, 12};
+  localparam int PAIR_ENTRIES [4] = '{16, 24, 40, 32};
 
   tb_env env;
   bit setup_done = 1'b0;
@@ -650,13 +654,37 @@ module mcfe_tb;
     end
   endfunction
 
-  // throughput from the 10% to the 90% answer
-  task automatic throughput(string figure, tb_stream_cfg cfg, int total, real goal);
-    int base;
-    int first;
-    int last;
-    real rate;
+  // The stream is steady from its 10% to its 90% answer, which also bound the window of a full-load
+  // figure pair.
+  task automatic steady_window(string name, int base, int total, output real from_ns, output real to_ns);
     real start;
+    from_ns = 0.0;
+    to_ns = 0.0;
+    start = now_ns();
+    while (env.answer_times.size() < base + total * 9 / 10 && !env.abort) begin
+      @(posedge clk_link);
+      if (now_ns() - start > 20.0 * total) begin
+        env.fail($sformatf("%s: %0d of %0d requests answered", name, env.answer_times.size() - base, total));
+        return;
+      end
+    end
+    if (env.abort)
+      return;
+    from_ns = env.answer_times[base + total / 10];
+    to_ns = env.answer_times[base + total * 9 / 10 - 1];
+  endtask
+
+  task automatic window_figures(string window, real from_ns, real to_ns);
+    $display("FIGURE %s_from_ns %0.1f", window, from_ns);
+    $display("FIGURE %s_to_ns %0.1f", window, to_ns);
+  endtask
+
+  // throughput from the 10% to the 90% answer
+  task automatic throughput(string figure, tb_stream_cfg cfg, int total, real goal, string window = "");
+    int base;
+    real from_ns;
+    real to_ns;
+    real rate;
     base = env.answer_times.size();
     cfg.limit = total;
     cfg.issued = 0;
@@ -664,20 +692,13 @@ module mcfe_tb;
     fork
       stream(cfg);
     join_none
-    start = now_ns();
-    while (env.answer_times.size() < base + total * 9 / 10 && !env.abort) begin
-      @(posedge clk_link);
-      if (now_ns() - start > 20.0 * total) begin
-        env.fail($sformatf("%s: %0d of %0d requests answered", figure, env.answer_times.size() - base, total));
-        return;
-      end
-    end
-    if (env.abort)
+    steady_window(figure, base, total, from_ns, to_ns);
+    if (env.abort || to_ns <= from_ns)
       return;
-    first = base + total / 10;
-    last = base + total * 9 / 10 - 1;
-    rate = real'(last - first) * 64.0 / (env.answer_times[last] - env.answer_times[first]);
+    rate = real'(total * 9 / 10 - 1 - total / 10) * 64.0 / (to_ns - from_ns);
     $display("FIGURE %s %0.2f", figure, rate);
+    if (window != "")
+      window_figures(window, from_ns, to_ns);
     if (goal > 0.0 && rate < goal)
       env.fail($sformatf("%s %0.2f GB/s, below %0.2f", figure, rate, goal));
   endtask
@@ -729,6 +750,29 @@ module mcfe_tb;
     op.wdata = wdata;
     env.ring_ops.push_back(op);
     while (!op.done && !env.abort)
+      @(posedge clk_ring);
+  endtask
+
+  // The request is followed by responses of other nodes in every ring clock, which the node that takes it
+  // must let pass before its answer.
+  task automatic passing_access(int hop, bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+    tb_ring_op op;
+    op = new();
+    op.hop = hop;
+    op.write = write;
+    op.addr = addr;
+    op.wdata = wdata;
+    op.passing = RING_PASSING;
+    env.ring_ops.push_back(op);
+    while (!op.done && !env.abort)
+      @(posedge clk_ring);
+    rdata = op.rdata;
+    if (op.lost)
+      env.fail($sformatf("ring access to hop %0d address %h behind passing responses got no answer", hop, addr));
+    else if (env.ring_passing.size() > 0)
+      env.fail($sformatf("answer of hop %0d left the ring ahead of %0d responses that passed its node first", hop,
+                         env.ring_passing.size()));
+    repeat (2)
       @(posedge clk_ring);
   endtask
 
@@ -941,9 +985,41 @@ module mcfe_tb;
     cfg.headers_min = 4;
     cfg.headers_max = 6;
     cfg.poison_pct = 0;
-    throughput("allread_gbps", cfg, scaled(2400), sustained_goal());
+    throughput("allread_gbps", cfg, scaled(2400), sustained_goal(), "full_link");
+    drain(200, 20000.0);
+
+    section("one channel");
+    cfg = new();
+    cfg.read_pct = 100;
+    cfg.headers_min = 4;
+    cfg.headers_max = 6;
+    cfg.poison_pct = 0;
+    cfg.chan_mask = 4'b0001;
+    cfg.limit = scaled(400);
+    one_channel(cfg);
     drain(200, 20000.0);
     require("tx_data_across_flits", 1);
+  endtask
+
+  // Channel 0 takes all traffic, which gives the partition's full-load window.
+  task automatic one_channel(tb_stream_cfg cfg);
+    int base;
+    int total;
+    real from_ns;
+    real to_ns;
+    base = env.answer_times.size();
+    total = cfg.limit;
+    cfg.issued = 0;
+    env.stream_stop = 1'b0;
+    fork
+      stream(cfg);
+    join_none
+    steady_window("one channel", base, total, from_ns, to_ns);
+    if (env.abort || to_ns <= from_ns)
+      return;
+    window_figures("full_chan", from_ns, to_ns);
+    env.note($sformatf("one channel: %0.2f GB/s answered", real'(total * 9 / 10 - 1 - total / 10) * 64.0 /
+                       (to_ns - from_ns)));
   endtask
 
   task automatic test_allwrite();
@@ -951,6 +1027,7 @@ module mcfe_tb;
     int beats;
     real start;
     real rate;
+    bit measured;
     mc_profile(100, 100, 0, 2, 10, 0);
     env.tx_ready_pct = 100;
     cfg = new();
@@ -958,7 +1035,7 @@ module mcfe_tb;
     cfg.headers_min = 3;
     cfg.headers_max = 4;
     cfg.data_first_pct = 70;
-    throughput("allwrite_gbps", cfg, scaled(2400), sustained_goal());
+    throughput("allwrite_gbps", cfg, scaled(2400), sustained_goal(), "full_link");
     drain(200, 20000.0);
 
     section("one channel, accepted beats");
@@ -966,21 +1043,26 @@ module mcfe_tb;
     cfg.read_pct = 0;
     cfg.headers_min = 3;
     cfg.headers_max = 4;
-    cfg.chan_mask = 4'b0100;
+    cfg.chan_mask = 4'b0001;
     cfg.limit = scaled(600);
-    env.stream_stop = 1'b0;
+    measured = 1'b0;
     fork
-      stream(cfg);
+      begin
+        while (cfg.issued < cfg.limit / 5 && !env.abort)
+          @(posedge clk_link);
+        beats = env.rx_beats;
+        start = now_ns();
+        while (cfg.issued < cfg.limit * 4 / 5 && !env.abort)
+          @(posedge clk_link);
+        rate = 100.0 * real'(env.rx_beats - beats) * env.period_link / (now_ns() - start);
+        $display("FIGURE onechannel_write_beat_pct %0.1f", rate);
+        env.note($sformatf("one channel: %0d beats accepted in %0.1f ns", env.rx_beats - beats, now_ns() - start));
+        measured = 1'b1;
+      end
     join_none
-    while (cfg.issued < cfg.limit / 5 && !env.abort)
+    one_channel(cfg);
+    while (!measured && !env.abort)
       @(posedge clk_link);
-    beats = env.rx_beats;
-    start = now_ns();
-    while (cfg.issued < cfg.limit * 4 / 5 && !env.abort)
-      @(posedge clk_link);
-    rate = 100.0 * real'(env.rx_beats - beats) * env.period_link / (now_ns() - start);
-    $display("FIGURE onechannel_write_beat_pct %0.1f", rate);
-    env.note($sformatf("one channel: %0d beats accepted in %0.1f ns", env.rx_beats - beats, now_ns() - start));
     drain(200, 20000.0);
     require("rx_data_across_flits", 1);
   endtask
@@ -1051,8 +1133,35 @@ module mcfe_tb;
       list.push_back(request_at(channel, pick_write(writes, 14, 40), banks[i], new_rows[i], env.rng.range(0, 127)));
   endfunction
 
+  // Row misses at every stride-th entry from the offset on, each on a bank of its own, and row hits on the
+  // other banks between them. A miss is then picked as the oldest ready entry while the next miss is the
+  // second oldest, so each pair of misses tests the age order between two entries far apart in the queue.
+  function automatic void stride_mix(int channel, int offset, int stride, ref tb_request list [$]);
+    tb_controller mc;
+    int banks [$];
+    int misses;
+    int writes;
+    int bank;
+    mc = env.mc[channel];
+    shuffle_banks(banks);
+    misses = 0;
+    writes = 0;
+    list.delete();
+    for (int i = 0; i < REQUEST_CREDITS; i++) begin
+      if (i >= offset && (i - offset) % stride == 0) begin
+        bank = banks[misses++];
+        list.push_back(request_at(channel, 1'b0, bank, other_row(mc.bank_row[bank]), env.rng.range(0, 127)));
+      end else begin
+        bank = banks[env.rng.range(4, 31)];
+        list.push_back(request_at(channel, pick_write(writes, 8, 15), bank, mc.bank_row[bank], env.rng.range(0, 127)));
+      end
+    end
+  endfunction
+
+  // The first refill follows the first batch's plan, the second takes lines of its younger half again, and
+  // later ones are reads of lines of their own, so that every entry of theirs is ready.
   function automatic void refill_mix(int channel, int count, tb_request first [$], int banks [$], int new_rows [$],
-                                     bit again, ref tb_request list [$]);
+                                     int round, ref tb_request list [$]);
     tb_controller mc;
     tb_request other;
     int writes;
@@ -1060,7 +1169,12 @@ module mcfe_tb;
     mc = env.mc[channel];
     writes = 0;
     list.delete();
-    if (again) begin
+    if (round > 1) begin
+      for (int i = 0; i < count; i++)
+        list.push_back(read_to(channel));
+      return;
+    end
+    if (round == 1) begin
       while (list.size() < count) begin
         bank = env.rng.range(0, 31);
         other = first[env.rng.range(first.size() / 2, first.size() - 1)];
@@ -1088,7 +1202,7 @@ module mcfe_tb;
   // fills every queue entry, a number of descriptors is let out, and a refill takes the freed entries.
   // From there the controller takes one descriptor every few clocks, so the order depends on the pick
   // rule alone, and each descriptor is checked against it.
-  task automatic sched_order(int channel, int limit, int refills [$]);
+  task automatic sched_order(int channel, int limit, int refills [$], int stride = 0, int offset = 0);
     tb_sched check;
     tb_controller mc;
     tb_request plugs [$];
@@ -1113,7 +1227,10 @@ module mcfe_tb;
     wait_host_idle();
     #(40ns);
 
-    full_mix(channel, first, banks, new_rows);
+    if (stride > 0)
+      stride_mix(channel, offset, stride, first);
+    else
+      full_mix(channel, first, banks, new_rows);
     send_batch(first);
     wait_host_idle();
     reg_read(channel + 1, REG_QUEUE_LEVEL, level);
@@ -1134,7 +1251,7 @@ module mcfe_tb;
       wait_budget(channel, 2000.0);
       #(30ns);
       picked += refills[r];
-      refill_mix(channel, refills[r], first, banks, new_rows, r > 0, second);
+      refill_mix(channel, refills[r], first, banks, new_rows, r, second);
       foreach (second[i]) begin
         check.add(second[i], picked);
         all.push_back(second[i]);
@@ -1318,6 +1435,110 @@ module mcfe_tb;
     wait_answered(all, 5000.0);
   endtask
 
+  // The controller takes nothing while two plug reads fill the east register and its skid, so that the
+  // requests sent next take the lowest free queue entries in header order.
+  task automatic plug_east(int channel, ref tb_request all [$]);
+    tb_request plugs [$];
+    env.mc_cfg[channel].req_budget = 0;
+    for (int i = 0; i < 2; i++)
+      plugs.push_back(read_to(channel));
+    send_batch(plugs);
+    wait_host_idle();
+    #(40ns);
+    foreach (plugs[i])
+      all.push_back(plugs[i]);
+  endtask
+
+  task automatic wait_issued(tb_request list [$], real timeout_ns);
+    real start;
+    bit open;
+    start = now_ns();
+    forever begin
+      open = 1'b0;
+      foreach (list[i])
+        if (!list[i].east_seen)
+          open = 1'b1;
+      if (!open || env.abort)
+        return;
+      if (now_ns() - start > timeout_ns) begin
+        env.fail($sformatf("requests not issued after %0.0f ns", timeout_ns));
+        return;
+      end
+      @(posedge clk_link);
+    end
+  endtask
+
+  // Eight writes wait from the given entry on while the write jobs are full, and the reads ahead of them
+  // leave. Each line then gets a second write, placed in entries 16 to 23 or 32 to 39, and a read. Every
+  // read must wait for the younger write of its line, and every request must be issued once the data
+  // flows again.
+  task automatic write_pairs(int channel, int first_entry);
+    tb_request fill [$];
+    tb_request batch [$];
+    tb_request older [$];
+    tb_request fillers [$];
+    tb_request tails [$];
+    tb_request all [$];
+    int filler_count;
+    env.mc_cfg[channel].hold_wd = 1'b1;
+    for (int i = 0; i < 5; i++)
+      fill.push_back(write_to(channel));
+    send_batch(fill);
+    wait_issued(fill, 3000.0);
+    all = fill;
+
+    plug_east(channel, all);
+    for (int i = 0; i < first_entry + 8; i++) begin
+      if (i >= first_entry) begin
+        older.push_back(write_to(channel));
+        batch.push_back(older[older.size() - 1]);
+      end else begin
+        batch.push_back(read_to(channel));
+      end
+    end
+    send_batch(batch);
+    wait_host_idle();
+    #(40ns);
+    foreach (batch[i])
+      all.push_back(batch[i]);
+    env.mc_cfg[channel].req_budget = -1;
+    batch = batch.find(request) with (!request.write);
+    wait_issued(batch, 3000.0);
+
+    plug_east(channel, all);
+    filler_count = first_entry >= 32 ? 16 : 24;
+    batch.delete();
+    for (int i = 0; i < filler_count; i++) begin
+      fillers.push_back(read_to(channel));
+      batch.push_back(fillers[i]);
+    end
+    foreach (older[i])
+      batch.push_back(same_line(older[i], 1'b1));
+    send_batch(batch);
+    wait_host_idle();
+    #(40ns);
+    foreach (batch[i])
+      all.push_back(batch[i]);
+    env.mc_cfg[channel].req_budget = -1;
+    wait_issued(fillers, 3000.0);
+
+    foreach (older[i])
+      tails.push_back(same_line(older[i], 1'b0));
+    send_batch(tails);
+    wait_host_idle();
+    #(150ns);
+    foreach (all[i])
+      if (all[i].write && !all[i].east_seen)
+        env.hit("write_held_ahead_of_read");
+    foreach (tails[i])
+      if (tails[i].east_seen)
+        env.fail($sformatf("ch%0d: %s issued ahead of the writes to its line", channel, tails[i].describe()));
+    foreach (tails[i])
+      all.push_back(tails[i]);
+    env.mc_cfg[channel].hold_wd = 1'b0;
+    wait_answered(all, 5000.0);
+  endtask
+
   // With the write data held, every write-buffer slot of the channel fills, and the writes beyond them wait
   // in the band queue. The writes in the queue and those issued must then hold exactly the 32 slots.
   task automatic write_buffer_full(int channel);
@@ -1395,6 +1616,68 @@ module mcfe_tb;
     env.mc[channel].release_held();
     wait_answered(all, 5000.0);
     env.mc_cfg[channel].poison_alternate = 1'b0;
+  endtask
+
+  // With every read slot held by the controller, 24 reads and then a write to each of their lines fill the
+  // queue, the reads in entries 0 to 23 and the writes above them, or the other way round after filler
+  // writes have left the low entries. No write may leave before its line's read, and every request must
+  // be issued once the reads return.
+  task automatic held_read_pairs(int channel, bit reads_high);
+    tb_request fill [$];
+    tb_request plugs [$];
+    tb_request fillers [$];
+    tb_request reads [$];
+    tb_request writes [$];
+    tb_request all [$];
+    env.mc_cfg[channel].hold_reads = 1'b1;
+    for (int i = 0; i < 32; i++)
+      fill.push_back(read_to(channel));
+    send_batch(fill);
+    wait_issued(fill, 3000.0);
+    all = fill;
+    for (int i = 0; i < 24; i++) begin
+      reads.push_back(read_to(channel));
+      writes.push_back(same_line(reads[i], 1'b1));
+    end
+
+    if (reads_high) begin
+      env.mc_cfg[channel].req_budget = 0;
+      for (int i = 0; i < 2; i++)
+        plugs.push_back(write_to(channel));
+      send_batch(plugs);
+      wait_host_idle();
+      #(40ns);
+      for (int i = 0; i < 24; i++)
+        fillers.push_back(write_to(channel));
+      send_batch(fillers);
+      send_batch(reads);
+      wait_host_idle();
+      #(40ns);
+      env.mc_cfg[channel].req_budget = -1;
+      wait_issued(fillers, 3000.0);
+      foreach (plugs[i])
+        all.push_back(plugs[i]);
+      foreach (fillers[i])
+        all.push_back(fillers[i]);
+    end else begin
+      send_batch(reads);
+    end
+    send_batch(writes);
+    wait_host_idle();
+    #(150ns);
+    foreach (writes[i])
+      if (writes[i].east_seen)
+        env.fail($sformatf("ch%0d: %s issued while the read ahead of it on its line waits for a slot", channel,
+                           writes[i].describe()));
+      else
+        env.hit("write_behind_held_read");
+    env.mc_cfg[channel].hold_reads = 1'b0;
+    env.mc[channel].release_held();
+    foreach (reads[i])
+      all.push_back(reads[i]);
+    foreach (writes[i])
+      all.push_back(writes[i]);
+    wait_answered(all, 5000.0);
   endtask
 
   task automatic test_ordering();
@@ -1532,12 +1815,13 @@ module mcfe_tb;
     for (int c = 0; c < 4; c++) begin
       open_banks(c);
       sched_order(c, SCHED_CTRL_RESET, '{24});
-      sched_order(c, 0, '{24, 16});
+      sched_order(c, 0, '{24, 16, 8});
+      sched_order(c, SCHED_CTRL_RESET, '{}, STRIDES[c], STRIDE_OFFSETS[c]);
       if (env.abort)
         return;
     end
     drain(50, 5000.0);
-    require("pick_order_checked", 8);
+    require("pick_order_checked", 12);
 
     section("row opened on the insertion edge");
     insertion_sweep(SWEEP_FIRST, SWEEP_OFFSETS);
@@ -1671,12 +1955,25 @@ module mcfe_tb;
     require("write_behind_held_read", 4);
     require("alternate_poison", 128);
 
+    section("writes behind reads that wait for a slot, over the whole queue");
+    for (int c = 0; c < 4; c++)
+      held_read_pairs(c, 1'b0);
+    held_read_pairs(channel, 1'b1);
+    drain(100, 5000.0);
+    require("write_behind_held_read", 4 + 5 * 24);
+
     section("same-line order behind held write data");
     mc_profile(100, 100, 0, 0, 8, 0);
     for (int round = 0; round < 4; round++)
       blocked_write_order((channel + round) % 4);
     drain(100, 5000.0);
     require("read_behind_held_write", 8);
+
+    section("two writes ahead of a read of their line");
+    for (int c = 0; c < 4; c++)
+      write_pairs(c, PAIR_ENTRIES[c]);
+    drain(100, 5000.0);
+    require("write_held_ahead_of_read", 4 * 16);
 
     section("write buffer full");
     for (int c = 0; c < 4; c++)
@@ -1699,6 +1996,7 @@ module mcfe_tb;
     logic [1:0] sequence_values [6];
     logic [31:0] dropped [4];
     logic [31:0] word;
+    logic [31:0] answer;
 
     section("registers");
     reg_expect(0, REG_STATUS, 32'h3, "STATUS after reset");
@@ -1819,6 +2117,22 @@ module mcfe_tb;
     if (value != 2'd3)
       env.fail($sformatf("neighbour granule %h reads %0d, written 3", neighbour[1], value));
     env.bias_order_check();
+
+    // SCHED_CTRL of channel c still holds c + 3 from the first section
+    section("answers behind passing responses");
+    word = 32'(env.rng.range(1, 32767));
+    passing_access(0, 1'b1, REG_BIAS_GRANULE, word, answer);
+    if (answer !== word)
+      env.fail($sformatf("BIAS_GRANULE write behind passing responses answered %h, written %h", answer, word));
+    env.granule_reg = word;
+    for (int c = 0; c < 4; c++) begin
+      word = 32'(c + 3);
+      passing_access(c + 1, c % 2 == 1, REG_SCHED_CTRL, word, answer);
+      if (answer !== word)
+        env.fail($sformatf("ch%0d SCHED_CTRL %s behind passing responses answered %h, expected %h", c,
+                           c % 2 == 1 ? "write" : "read", answer, word));
+    end
+    require("ring_response_passed", 5 * RING_PASSING);
     require("bias_change_seen", 4);
     require("poison_injected", 5);
     require("poisoned_read", 5);
@@ -1932,11 +2246,34 @@ module mcfe_tb;
     section("read data waiting in the read buffer over a link reset");
     for (int c = 0; c < 4; c++) begin
       env.tx_hold = 1'b1;
+
+      // reads of the next channel take the packer's line registers, so no slot of this one is freed early
+      later.delete();
+      for (int i = 0; i < 8; i++)
+        later.push_back(read_to((c + 1) % 4));
+      send_batch(later);
+      for (int waited = 0; waited < 2000; waited++) begin
+        open = 1'b0;
+        foreach (later[i])
+          if (!later[i].rd_returned)
+            open = 1'b1;
+        if (!open || env.abort)
+          break;
+        @(posedge clk_link);
+      end
+      #(60ns);
+
+      // The completion path fills after about a dozen returns, so the controller holds every read until all
+      // 32 are issued and then returns eight slots of its own first.
+      env.mc_cfg[c].hold_reads = 1'b1;
+      env.mc_cfg[c].return_from = 8 * c;
       list.delete();
       for (int i = 0; i < 32; i++)
         list.push_back(read_to(c));
       send_batch(list);
-      wait_host_idle();
+      wait_issued(list, 3000.0);
+      env.mc_cfg[c].hold_reads = 1'b0;
+      env.mc[c].release_held();
       returned = 0;
       for (int quiet = 0; quiet < 100 && !env.abort; quiet++) begin
         @(posedge clk_link);
@@ -1950,6 +2287,13 @@ module mcfe_tb;
           open = 1'b1;
       if (!open)
         env.fail($sformatf("ch%0d: no read data waited in the read buffer at the link reset", c));
+      open = 1'b0;
+      foreach (list[i])
+        if (list[i].east_slot / 8 == c && (!list[i].rd_returned || list[i].answered))
+          open = 1'b1;
+      if (!open)
+        env.hit("own_slots_returned_at_link_reset");
+      env.mc_cfg[c].return_from = -1;
       pulse_resets(1'b1, 4'h0, 1'b0, RESET_NS);
       env.tx_hold = 1'b0;
       wait_link_ready();
@@ -1973,6 +2317,7 @@ module mcfe_tb;
     end
     env.hit("buffered_reads_over_link_reset");
     drain(100, 5000.0);
+    require("own_slots_returned_at_link_reset", 4);
 
     // Every slot waits for the controller at the reset, so no read may be issued after it until the old
     // data has returned.

@@ -259,6 +259,7 @@ package mcfe_tb_pkg;
     int req_budget = -1;
     bit poison_alternate = 0;
     real release_at_ns = -1.0;
+    int return_from = -1;
   endclass
 
   class tb_read_job;
@@ -280,6 +281,7 @@ package mcfe_tb_pkg;
     logic [31:0] wdata = '0;
     logic [31:0] rdata = '0;
     bit passthrough = 0;
+    int passing = 0;
     bit sent = 0;
     bit done = 0;
     bit lost = 0;
@@ -367,6 +369,7 @@ package mcfe_tb_pkg;
     tb_ring_op ring_lost;
     tb_ring_op ring_first;
     tb_ring_op ring_blind;
+    logic [RING_BITS-1:0] ring_passing [$];
     real chan_reset_time [4];
 
     // bias table model
@@ -1539,6 +1542,12 @@ package mcfe_tb_pkg;
             ready.push_back(i);
         if (ready.size() > 0) begin
           job = reads[ready[rng.range(0, ready.size() - 1)]];
+
+          // slots in order from a given one, so that a known set of them has its data returned first
+          if (cfg.return_from >= 0)
+            foreach (ready[i])
+              if ((reads[ready[i]].slot - cfg.return_from + 32) % 32 < (job.slot - cfg.return_from + 32) % 32)
+                job = reads[ready[i]];
           foreach (reads[i])
             if (reads[i] == job) begin
               reads.delete(i);

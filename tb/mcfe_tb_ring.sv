@@ -17,6 +17,7 @@ module mcfe_tb_ring (
   tb_ring_op early;
   int waited;
   int high_edges;
+  int passing_left;
   logic [RING_BITS-1:0] expected;
   logic in_valid_next;
   logic [RING_BITS-1:0] in_data_next;
@@ -29,6 +30,7 @@ module mcfe_tb_ring (
     current = null;
     waited = 0;
     high_edges = 0;
+    passing_left = 0;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
     in_valid_next = 1'b0;
@@ -55,6 +57,8 @@ module mcfe_tb_ring (
         end
         current = null;
         high_edges = 0;
+        passing_left = 0;
+        env.ring_passing.delete();
         if (env.ring_blind != null) begin
           early = env.ring_blind;
           env.ring_blind = null;
@@ -98,7 +102,10 @@ module mcfe_tb_ring (
       if (out_valid_seen === 1'b1) begin
         if ($isunknown(out_data_seen))
           env.fail($sformatf("unknown bits in ring packet %h", out_data_seen));
-        if (current == null) begin
+        if (env.ring_passing.size() > 0 && out_data_seen === env.ring_passing[0]) begin
+          void'(env.ring_passing.pop_front());
+          env.hit("ring_response_passed");
+        end else if (current == null) begin
           env.fail($sformatf("ring packet %h with no access outstanding", out_data_seen));
         end else begin
           expected = {1'b1, current.write, 3'd0, current.addr, out_data_seen[RG_DATA_LSB +: 32]};
@@ -124,8 +131,17 @@ module mcfe_tb_ring (
         end
       end
 
-      if (current == null && env.ring_ops.size() > 0)
+      // Responses of nodes further up the ring follow a request back to back, so the node that takes it
+      // must hold its answer until they have passed.
+      if (passing_left > 0) begin
+        passing_left--;
+        in_valid_next = 1'b1;
+        in_data_next = {1'b1, 1'(env.rng.range(0, 1)), 3'(env.rng.range(0, 7)), 12'(env.rng.range(0, 4095)),
+                        32'(env.rng.next())};
+        env.ring_passing.push_back(in_data_next);
+      end else if (current == null && env.ring_ops.size() > 0) begin
         send(env.ring_ops.pop_front());
+      end
     end
   end
 
@@ -133,6 +149,7 @@ module mcfe_tb_ring (
   task automatic send(tb_ring_op op);
     current = op;
     waited = 0;
+    passing_left = op.passing;
     op.sent = 1'b1;
     op.t_issue = now + env.period_ring;
     if (op.bias != null)
