@@ -42,6 +42,13 @@ Run                                Level      Stage reached           WNS (ps)  
 2026-12-24 crossing fences        mcfe_top   GDS, own clock check    +27.9     0         +3.7       0         0      15,746.5
 2026-12-24 fenced, clean          mcfe_chan  sign-off PASS           +54.7     0         +9.7       0         0      5,285.7
 2026-12-24 fenced, clean          mcfe_top   sign-off OPEN (sdc)     +29.3     0         +3.7       0         0      15,746.5
+2026-12-24 corrected limits        mcfe_top   sign-off PASS           +29.3     0         +3.7       0         0      15,746.5
+2026-12-24 constraints re-read     mcfe_chan  global route (stopped)  -94.3     --        --         --        --     --
+2026-12-24 wires first, no ECO     mcfe_chan  GDS                     +114.2    0         +10.3      0         0      5,369.9
+2026-12-24 wires first, no ECO     mcfe_top   GDS                     +60.5     0         +6.3       0         0      16,125.4
+2026-12-24 ECO at 10 ps, clean     mcfe_chan  sign-off PASS           +116.0    0         +9.5       0         0      5,369.9
+2026-12-24 ECO at 10 ps, clean     mcfe_top   sign-off FAIL (cross.)  --        --        --         0         0      16,169.8
+2026-12-24 scan entry first        mcfe_top   sign-off PASS           +55.9     0         +9.3       0         0      16,169.8
 =================================  =========  ======================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -64,3 +71,10 @@ Records:
   from their bands, and the fences that keep them there.
 - ``2026-12-24-fenced-signoff.rst``: ``make signoff`` from a clean checkout with the fences, the
   scan-output crossing entry, and the figures of both levels.
+- ``2026-12-24-corrected-limits.rst``: the top's layout of the fenced run signed off under the
+  corrected limits.
+- ``2026-12-24-hold-eco.rst``: the link inputs' hold, the order in which sessions read wires and
+  constraints, and the ECO stage.
+- ``2026-12-24-eco-signoff.rst``: ``make signoff`` from a clean checkout with the ECO stage.
+- ``2026-12-25-mutants.rst``: the survivors of both draws at both levels, the checks that now catch
+  them or the reason they stay, and the full-load windows of the bench.

@@ -5,35 +5,35 @@ mcfe_chan,bench_onechannel_write_beat_pct,41.1
 mcfe_chan,bench_read_return_ns,11.668
 mcfe_chan,bench_request_latency_ns,15.14
 mcfe_chan,bench_sustained_gbps,47.3
-mcfe_chan,cell_area_um2,5285.66
+mcfe_chan,cell_area_um2,5369.95
 mcfe_chan,core_area_um2,8034.45
 mcfe_chan,die_area_um2,8449.11
 mcfe_chan,excepted_endpoints,122
 mcfe_chan,exceptions,11
-mcfe_chan,hold_slack_ns,0.009701
+mcfe_chan,hold_slack_ns,0.009524
 mcfe_chan,max_delays_ns,11.176
 mcfe_chan,period_ns,1.176
-mcfe_chan,power_mw,4.29049
-mcfe_chan,setup_slack_ns,0.05471
+mcfe_chan,power_mw,4.34457
+mcfe_chan,setup_slack_ns,0.115971
 mcfe_chan,synth_cells,27676
 mcfe_chan,timed_endpoints,30234
-mcfe_chan,wire_length_um,274264
+mcfe_chan,wire_length_um,272416
 mcfe_top,bench_allread_gbps,59.52
 mcfe_top,bench_allwrite_gbps,54.02
 mcfe_top,bench_onechannel_write_beat_pct,32.6
 mcfe_top,bench_read_return_ns,9.877
 mcfe_top,bench_request_latency_ns,14.289
 mcfe_top,bench_sustained_gbps,59.2
-mcfe_top,cell_area_um2,15746.5
+mcfe_top,cell_area_um2,16169.8
 mcfe_top,core_area_um2,78579.9
 mcfe_top,die_area_um2,79806
-mcfe_top,excepted_endpoints,1510
+mcfe_top,excepted_endpoints,1512
 mcfe_top,exceptions,15
-mcfe_top,hold_slack_ns,0.003696
+mcfe_top,hold_slack_ns,0.009306
 mcfe_top,max_delays_ns,10.941
 mcfe_top,period_ns,0.941
-mcfe_top,power_mw,305.325
-mcfe_top,setup_slack_ns,0.029329
-mcfe_top,synth_cells,53307
-mcfe_top,timed_endpoints,105160
-mcfe_top,wire_length_um,1.25364e+06
+mcfe_top,power_mw,306.047
+mcfe_top,setup_slack_ns,0.055932
+mcfe_top,synth_cells,53449
+mcfe_top,timed_endpoints,105162
+mcfe_top,wire_length_um,1.25903e+06
