@@ -75,9 +75,9 @@ Survivors
    * - top, control
      - ``mcfe_sched_queue.sv:96``, ``u_chan0``, entry 11
      - Same-line compare stuck at 1
-     - Survived the first run of the new bench, which had moved the random stimulus that caught it
-       before. Caught by flow once every channel gets the layout with reads in the low entries: a
-       write passed the read in entry 11.
+     - Survived the first sign-off run of the new bench, whose changed stimulus no longer reached it
+       by chance. Caught by flow once every channel gets the layout with the waiting reads in the low
+       entries: a write passed the read in entry 11.
    * - partition, all
      - ``mcfe_sched_pick.sv:40``, entry 22
      - Entry 9 left out of the entries older than entry 22
@@ -124,7 +124,7 @@ Survivors
    * - partition, all, seed 2
      - ``mcfe_sched_queue.sv:112``, entry 18
      - Line tail of entry 18 cleared one clock after it is written
-     - Caught by flow: a write passed the read in entry 18 that waits for a slot.
+     - Caught by flow: a write passed the read in entry 18, which waits for a slot.
    * - partition, all, seed 2
      - ``mcfe_chan_issue.sv:478``
      - ``stage_full`` not reset
@@ -133,13 +133,13 @@ Survivors
    * - partition, control, seed 2
      - ``mcfe_sched_queue.sv:147``, entry 40
      - Wait bit of entry 40 never cleared
-     - Caught by flow and ordering: the write in entry 40 is never issued.
+     - Caught by flow: the write in entry 40, behind a read of its line, was never issued. Ordering
+       catches it too.
    * - partition, control, seed 2
      - ``mcfe_sched_queue.sv:112``, entry 38
      - Tail bits cleared in a clock without an insertion while the input register still holds a
        request of the line
-     - Caught by flow: with the reads in entries 24 to 47, the read in entry 38 lost its tail and a
-       request was never answered.
+     - Caught by flow: in the write-pair case on channel 0 a read left ahead of a write of its line.
    * - partition, control, seed 2
      - ``mcfe_chan_issue.sv:198``, slot 8
      - Returned bit cleared in every flush clock
@@ -149,23 +149,75 @@ Survivors
      - Value of ``abandoned`` at a start stuck at 0
      - Stays, equivalent. That value is 0.
 
-Caught counts
--------------
+Counts
+------
 
-Each count comes from ``signoff run CONFIG --only bench,coverage,mutants``, on the RTL of 3876654.
-"Before" is the bench of 8a0913c (the same as 412b011), "after" the bench of 52db3bf.
+The sign-off's mutants check was run with ``--only bench,coverage,mutants -j 5`` from the repository
+root, at the default draw and with ``--seed 2``, for ``signoff/mcfe_top.toml`` and
+``signoff/mcfe_chan.toml``, on the RTL of 3876654. "Before" is the bench of 412b011 and "after" the
+bench of 52db3bf. The runs before are the sign-off of the clean checkout of 2026-12-24 for the
+default draw and two runs with ``--only mutants --seed 2`` (``so_top_seed2_pre``,
+``so_chan_seed2_pre``) for the second. The runs after it are ``final_mcfe_top_seed1``,
+``final_mcfe_chan_seed1``, ``final_mcfe_top_seed2`` and ``final_mcfe_chan_seed2``, all ``--out``
+folders under ``/var/cache/pavonite-mcfe/hb``. Caught counts include mutants that hung a run.
 
-==============================  ====================  ====================
-Draw and level, all / control   Before                After
-==============================  ====================  ====================
-Default, top                    26 of 30 / 17 of 20   26 of 30 / 19 of 20
-Default, partition              28 of 30 / 20 of 20   29 of 30 / 20 of 20
-Seed 2, top                     26 of 30 / 18 of 20   26 of 30 / 19 of 20
-Seed 2, partition               27 of 30 / 16 of 20   28 of 30 / 18 of 20
-==============================  ====================  ====================
+=========================  ========================  ========================
+Draw and level             Before                    After
+=========================  ========================  ========================
+Default, top, all          26 of 30, 1 equivalent    26 of 30, 1 equivalent
+Default, top, control      17 of 20, 1 equivalent    19 of 20, 1 equivalent
+Default, partition, all    28 of 30                  29 of 30
+Default, partition, ctrl   20 of 20                  20 of 20
+Seed 2, top, all           26 of 30                  26 of 30
+Seed 2, top, control       18 of 20, 1 equivalent    19 of 20, 1 equivalent
+Seed 2, partition, all     27 of 30                  28 of 30
+Seed 2, partition, ctrl    16 of 20, 1 equivalent    18 of 20, 1 equivalent
+=========================  ========================  ========================
 
-Coverage with the new bench is 99.93% of lines and 99.83% of branches at the top and 100% of both at
-the partition. The top's draw over all modules stays at 26 of 30, exactly at the bar, since its four
-default survivors are listed above as unreachable by a short test or as equivalent. The whole
-sign-off of the layouts of 8a0913c ran with the bench of 8a0913c; the new bench was not run through
-the netlist simulations of a whole sign-off.
+The last run at each level read::
+
+    PASS  bench        19 of 19 items passed, 1018 s
+    PASS  coverage     3 of 3 items passed, 1047 s
+    PASS  mutants      2 of 2 items passed, 1993 s
+    SIGNOFF PARTIAL mcfe_top (not signed off): 3 passed; ...
+
+    PASS  coverage     3 of 3 items passed, 817 s
+    PASS  bench        15 of 15 items passed, 1242 s
+    PASS  mutants      2 of 2 items passed, 1495 s
+    SIGNOFF PARTIAL mcfe_chan (not signed off): 3 passed; ...
+
+The top's draw over all modules stays at 26 of 30, exactly at the bar of 85%, since none of its
+survivors is reached by a short test. Coverage stayed at 1,428 of 1,429 lines and 580 of 581 branches
+for the top (99.93% and 99.83%), and at 535 of 535 lines and 218 of 218 branches for the partition. The
+bench check measured between 25.9 and 32.8 s of simulation for the eleven runs at the top's period and
+between 21.6 and 28.8 s at the partition's, on a machine shared with other sign-off runs. Run one after
+the other on one core each, the old bench took 53.1 s and the new one 62.8 s there. The throughput
+figures did not change, and the windows are those of allread:
+
+==========================  ===============  ===============
+Figure                      mcfe_top runs    mcfe_chan runs
+==========================  ===============  ===============
+sustained_gbps              59.2             47.3
+allread_gbps                59.52            47.62
+allwrite_gbps               54.02            43.16
+onechannel_write_beat_pct   32.6             41.1
+full_link_from_ns           578.8            710.3
+full_link_to_ns             2642.4           3289.2
+full_chan_from_ns           3031.0           3749.1
+full_chan_to_ns             3781.0           4498.2
+==========================  ===============  ===============
+
+The sign-off keeps the figures of the first run that prints a name, so the windows of allwrite
+(597.8 to 2871.3 ns and 3351.2 to 5056.3 ns at the top's period) appear only in its log. Its power
+configurations name the run, so each gets its own.
+
+What was not run
+----------------
+
+Only the three checks named above were run, on the RTL and not on a netlist, so gate-level
+simulation of the new bench is open, and so is the four-state simulator. The bench was also run by
+hand with seeds 30 to 37 and from all-ones and random starts, and every run passed. Every survivor that
+stays was applied by hand and passed all eleven runs, except the partition's seed-2 survivors in the
+intake count, the staging register's reset, the slot flush and the ring node, which were judged from
+the RTL alone. The mutants that the bench now catches were run by hand only on the runs that could
+reach them. The survivors given as equivalent rest on reading the RTL, not on a proof.
