@@ -56,8 +56,11 @@ proc net_shapes {} {
 set findings [eco_findings]
 if {![dict size $findings]} {
     puts "eco: nothing to repair, the routed database is kept as it is"
+    # a copy keeps its source's date, which make would take for a stale stage
     foreach suffix {odb def spef} {
-        file copy -force [file rootname $::env(IN_DB)].$suffix [file rootname $::env(OUT_DB)].$suffix
+        set copy [file rootname $::env(OUT_DB)].$suffix
+        file copy -force [file rootname $::env(IN_DB)].$suffix $copy
+        file mtime $copy [clock seconds]
     }
     exit
 }
