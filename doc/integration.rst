@@ -80,7 +80,7 @@ pins, so the chiplet can route over the block on M8 and M9 only.
      - M5
      - 54
 
-The routed partition measures 127.66 x 65.61 um and uses M1 to M5, with its
+The routed partition measures 128.25 x 65.88 um and uses M1 to M5, with its
 supply pins on M5.
 
 Clocks
