@@ -10,14 +10,15 @@ names=()
 step() {
     local name=$1
     shift
+    local start=$SECONDS
     echo "== $name"
     if "$@"; then
         passed=$((passed + 1))
-        echo "== $name: pass"
+        echo "== $name: pass, $((SECONDS - start)) s"
     else
         failed=$((failed + 1))
         names+=("$name")
-        echo "== $name: FAIL"
+        echo "== $name: FAIL, $((SECONDS - start)) s"
     fi
 }
 
@@ -28,7 +29,7 @@ step_background() {
     shift
     local log="build/ci/${name// /_}.log"
     mkdir -p build/ci
-    ( "$@" > "$log" 2>&1 ) &
+    ( start=$SECONDS; "$@" > "$log" 2>&1; status=$?; echo "$((SECONDS - start)) s" > "$log.seconds"; exit $status ) &
     background+=("$!:$name:$log")
 }
 
@@ -40,12 +41,12 @@ collect() {
         if wait "$pid"; then
             cat "$log"
             passed=$((passed + 1))
-            echo "== $name: pass"
+            echo "== $name: pass, $(cat "$log.seconds")"
         else
             cat "$log"
             failed=$((failed + 1))
             names+=("$name")
-            echo "== $name: FAIL"
+            echo "== $name: FAIL, $(cat "$log.seconds" 2>/dev/null || echo "no time")"
         fi
     done
 }
@@ -72,5 +73,5 @@ collect
 for name in "${names[@]}"; do
     echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $SECONDS s"
 [ "$failed" -eq 0 ]
