@@ -1,6 +1,3 @@
-// tasks are kept out of line, because inlined they made one coroutine of 73,000 lines that took
-// about nine minutes to compile. IMPURE reports their use of the bench's own variables.
-// verilator lint_off IMPURE
 module mcfe_tb;
 
   import mcfe_pkg::*;
@@ -313,7 +310,6 @@ module mcfe_tb;
 
   // run set-up
   task automatic setup();
-    /*verilator no_inline_task*/
     string name;
     real period;
     int seed;
@@ -374,7 +370,6 @@ module mcfe_tb;
   // A pin never changes at a rising edge of any clock, where the level that the edge samples would depend
   // on the order of events in the simulator.
   task automatic clear_of_edges();
-    /*verilator no_inline_task*/
     longint time_ps;
     bit on_edge;
     forever begin
@@ -390,7 +385,6 @@ module mcfe_tb;
   endtask
 
   task automatic assert_resets(bit link, logic [3:0] chans, bit ring);
-    /*verilator no_inline_task*/
     real now;
     clear_of_edges();
     now = now_ns();
@@ -410,7 +404,6 @@ module mcfe_tb;
   endtask
 
   task automatic release_resets(bit link, logic [3:0] chans, bit ring);
-    /*verilator no_inline_task*/
     clear_of_edges();
     if (link) begin
       rst_link_n = 1'b1;
@@ -428,14 +421,12 @@ module mcfe_tb;
   endtask
 
   task automatic pulse_resets(bit link, logic [3:0] chans, bit ring, real length_ns);
-    /*verilator no_inline_task*/
     assert_resets(link, chans, ring);
     #(length_ns * 1ns);
     release_resets(link, chans, ring);
   endtask
 
   task automatic start_up();
-    /*verilator no_inline_task*/
     #(RESET_NS * 1ns);
     release_resets(1'b1, 4'hf, 1'b1);
     env.armed = 1'b1;
@@ -444,7 +435,6 @@ module mcfe_tb;
 
   // Credits can come back before the table clear ends, so lnk_rx_ready is awaited as well.
   task automatic wait_link_ready();
-    /*verilator no_inline_task*/
     real start;
     wait_credits(REQUEST_CREDITS, 5000.0);
     start = now_ns();
@@ -459,7 +449,6 @@ module mcfe_tb;
 
   // waiting
   task automatic wait_credits(int needed, real timeout_ns);
-    /*verilator no_inline_task*/
     real start;
     start = now_ns();
     while (env.credits < needed && !env.abort) begin
@@ -486,13 +475,11 @@ module mcfe_tb;
   endfunction
 
   task automatic wait_host_idle();
-    /*verilator no_inline_task*/
     while ((env.plans.size() > 0 || env.host_busy || env.pend_data.size() > 0) && !env.abort)
       @(negedge clk_link);
   endtask
 
   task automatic wait_answered(tb_request list [$], real timeout_ns);
-    /*verilator no_inline_task*/
     real start;
     bit open;
     start = now_ns();
@@ -517,7 +504,6 @@ module mcfe_tb;
 
   // drain to idle
   task automatic drain(int quiet_cycles, real timeout_ns);
-    /*verilator no_inline_task*/
     real start;
     int quiet;
     int last_answered;
@@ -566,7 +552,6 @@ module mcfe_tb;
 
   // request traffic
   task automatic stream(tb_stream_cfg cfg);
-    /*verilator no_inline_task*/
     forever begin
       @(posedge clk_link);
       if (env.abort)
@@ -583,7 +568,6 @@ module mcfe_tb;
   endtask
 
   task automatic send_batch(tb_request list [$]);
-    /*verilator no_inline_task*/
     int index;
     wait_credits(list.size(), 5000.0);
     index = 0;
@@ -673,7 +657,6 @@ module mcfe_tb;
   // The stream is steady from its 10% to its 90% answer, which also bound the window of a full-load
   // figure pair.
   task automatic steady_window(string name, int base, int total, output real from_ns, output real to_ns);
-    /*verilator no_inline_task*/
     real start;
     from_ns = 0.0;
     to_ns = 0.0;
@@ -692,14 +675,12 @@ module mcfe_tb;
   endtask
 
   task automatic window_figures(string window, real from_ns, real to_ns);
-    /*verilator no_inline_task*/
     $display("FIGURE %s_from_ns %0.1f", window, from_ns);
     $display("FIGURE %s_to_ns %0.1f", window, to_ns);
   endtask
 
   // throughput from the 10% to the 90% answer
   task automatic throughput(string figure, tb_stream_cfg cfg, int total, real goal, string window = "");
-    /*verilator no_inline_task*/
     int base;
     real from_ns;
     real to_ns;
@@ -741,7 +722,6 @@ module mcfe_tb;
   // ring accesses
   task automatic ring_access(int hop, bit write, logic [11:0] addr, logic [31:0] wdata, tb_bias_event bias,
                              output logic [31:0] rdata, output bit clean);
-    /*verilator no_inline_task*/
     tb_ring_op op;
     int link_resets;
     int chan_resets;
@@ -763,7 +743,6 @@ module mcfe_tb;
   endtask
 
   task automatic ring_raw(int hop, bit write, logic [11:0] addr, logic [31:0] wdata, output tb_ring_op op);
-    /*verilator no_inline_task*/
     op = new();
     op.hop = hop;
     op.write = write;
@@ -777,7 +756,6 @@ module mcfe_tb;
   // The request is followed by responses of other nodes in every ring clock, which the node that takes it
   // must let pass before its answer.
   task automatic passing_access(int hop, bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
-    /*verilator no_inline_task*/
     tb_ring_op op;
     op = new();
     op.hop = hop;
@@ -800,7 +778,6 @@ module mcfe_tb;
 
   // target in reset
   task automatic ring_during_reset(int hop, logic [11:0] read_addr, logic [11:0] write_addr, string name);
-    /*verilator no_inline_task*/
     tb_ring_op op;
     ring_raw(hop, 1'b0, read_addr, '0, op);
     if (op.lost || op.rdata !== 32'h0)
@@ -829,7 +806,6 @@ module mcfe_tb;
   endfunction
 
   task automatic reg_write(int hop, logic [11:0] addr, logic [31:0] value);
-    /*verilator no_inline_task*/
     logic [31:0] rdata;
     bit clean;
     ring_access(hop, 1'b1, addr, value, null, rdata, clean);
@@ -842,7 +818,6 @@ module mcfe_tb;
   endtask
 
   task automatic reg_read(int hop, logic [11:0] addr, output logic [31:0] value);
-    /*verilator no_inline_task*/
     bit clean;
     ring_access(hop, 1'b0, addr, '0, null, value, clean);
     if (!clean)
@@ -852,7 +827,6 @@ module mcfe_tb;
   endtask
 
   task automatic reg_expect(int hop, logic [11:0] addr, logic [31:0] expected, string name);
-    /*verilator no_inline_task*/
     logic [31:0] value;
     reg_read(hop, addr, value);
     if (value !== expected)
@@ -860,7 +834,6 @@ module mcfe_tb;
   endtask
 
   task automatic bias_write(int granule, logic [1:0] value, output tb_bias_event event_out, output bit clean);
-    /*verilator no_inline_task*/
     tb_bias_event bias;
     logic [31:0] rdata;
     if (env.granule_reg != 32'(granule))
@@ -878,7 +851,6 @@ module mcfe_tb;
   endtask
 
   task automatic bias_read(int granule, output logic [1:0] value);
-    /*verilator no_inline_task*/
     logic [31:0] rdata;
     if (env.granule_reg != 32'(granule))
       reg_write(0, REG_BIAS_GRANULE, 32'(granule));
@@ -890,7 +862,6 @@ module mcfe_tb;
 
   // read back a cut bias write
   task automatic bias_settle(tb_bias_event bias, logic [1:0] earlier, bit must_drop);
-    /*verilator no_inline_task*/
     logic [1:0] value;
     bias_read(bias.granule, value);
     if (value == bias.value && must_drop) begin
@@ -924,18 +895,15 @@ module mcfe_tb;
   endfunction
 
   task automatic expect_idle_levels();
-    /*verilator no_inline_task*/
     for (int c = 0; c < 4; c++)
       reg_expect(c + 1, REG_QUEUE_LEVEL, 32'd0, $sformatf("ch%0d QUEUE_LEVEL when idle", c));
   endtask
 
   task automatic section(string name);
-    /*verilator no_inline_task*/
     env.note($sformatf("%s: %s", env.test, name));
   endtask
 
   task automatic require(string bin, int minimum);
-    /*verilator no_inline_task*/
     if (env.count(bin) < minimum)
       env.fail($sformatf("case not reached: %s %0d times, %0d needed", bin, env.count(bin), minimum));
   endtask
@@ -954,7 +922,6 @@ module mcfe_tb;
 
   // runs
   task automatic test_workload();
-    /*verilator no_inline_task*/
     tb_stream_cfg cfg;
     mc_profile(92, 92, 10, 4, 24, 2);
     env.tx_ready_pct = 97;
@@ -971,7 +938,6 @@ module mcfe_tb;
   endtask
 
   task automatic test_latency();
-    /*verilator no_inline_task*/
     tb_request request;
     tb_request list [$];
     real request_bound;
@@ -1011,7 +977,6 @@ module mcfe_tb;
   endtask
 
   task automatic test_allread();
-    /*verilator no_inline_task*/
     tb_stream_cfg cfg;
     mc_profile(100, 100, 0, 2, 10, 0);
     env.tx_ready_pct = 100;
@@ -1038,7 +1003,6 @@ module mcfe_tb;
 
   // Channel 0 takes all traffic, which gives the partition's full-load window.
   task automatic one_channel(tb_stream_cfg cfg);
-    /*verilator no_inline_task*/
     int base;
     int total;
     real from_ns;
@@ -1059,7 +1023,6 @@ module mcfe_tb;
   endtask
 
   task automatic test_allwrite();
-    /*verilator no_inline_task*/
     tb_stream_cfg cfg;
     int beats;
     real start;
@@ -1106,7 +1069,6 @@ module mcfe_tb;
 
   // scheduler order
   task automatic wait_budget(int channel, real timeout_ns);
-    /*verilator no_inline_task*/
     real start;
     start = now_ns();
     while (env.mc_cfg[channel].req_budget > 0 && !env.abort) begin
@@ -1121,7 +1083,6 @@ module mcfe_tb;
   endtask
 
   task automatic open_banks(int channel);
-    /*verilator no_inline_task*/
     tb_request list [$];
     for (int bank = 0; bank < 32; bank++)
       list.push_back(request_at(channel, 1'b0, bank, env.rng.range(0, 65535), env.rng.range(0, 127)));
@@ -1242,7 +1203,6 @@ module mcfe_tb;
   // From there the controller takes one descriptor every few clocks, so the order depends on the pick
   // rule alone, and each descriptor is checked against it.
   task automatic sched_order(int channel, int limit, int refills [$], int stride = 0, int offset = 0);
-    /*verilator no_inline_task*/
     tb_sched check;
     tb_controller mc;
     tb_request plugs [$];
@@ -1319,7 +1279,6 @@ module mcfe_tb;
   // E was sent. E on the new row must leave next after M. E on the old row leaves before M when it was
   // in the queue at M's pick, and otherwise after the misses X1 to X3, never between.
   task automatic insertion_sweep(int first_offset, int offsets);
-    /*verilator no_inline_task*/
     tb_controller mc;
     tb_request setup [$];
     tb_request probes [$];
@@ -1443,7 +1402,6 @@ module mcfe_tb;
   // Same-line groups behind writes whose data the controller holds, so the write jobs stay full and only
   // reads can leave. A read that has no older write of its line must be issued, and one that has must not.
   task automatic blocked_write_order(int channel);
-    /*verilator no_inline_task*/
     string patterns [$];
     tb_request fill [$];
     tb_request batch [$];
@@ -1480,7 +1438,6 @@ module mcfe_tb;
   // The controller takes nothing while two plug reads fill the east register and its skid, so that the
   // requests sent next take the lowest free queue entries in header order.
   task automatic plug_east(int channel, ref tb_request all [$]);
-    /*verilator no_inline_task*/
     tb_request plugs [$];
     env.mc_cfg[channel].req_budget = 0;
     for (int i = 0; i < 2; i++)
@@ -1493,7 +1450,6 @@ module mcfe_tb;
   endtask
 
   task automatic wait_issued(tb_request list [$], real timeout_ns);
-    /*verilator no_inline_task*/
     real start;
     bit open;
     start = now_ns();
@@ -1517,7 +1473,6 @@ module mcfe_tb;
   // read must wait for the younger write of its line, and every request must be issued once the data
   // flows again.
   task automatic write_pairs(int channel, int first_entry);
-    /*verilator no_inline_task*/
     tb_request fill [$];
     tb_request batch [$];
     tb_request older [$];
@@ -1587,7 +1542,6 @@ module mcfe_tb;
   // With the write data held, every write-buffer slot of the channel fills, and the writes beyond them wait
   // in the band queue. The writes in the queue and those issued must then hold exactly the 32 slots.
   task automatic write_buffer_full(int channel);
-    /*verilator no_inline_task*/
     tb_request list [$];
     logic [31:0] level;
     int issued;
@@ -1612,7 +1566,6 @@ module mcfe_tb;
   // behind one of the waiting reads on its line must wait too, and every other write must be issued. Every
   // other read comes back with poison on its first beat only, and each response must carry its own.
   task automatic held_read_order(int channel);
-    /*verilator no_inline_task*/
     string patterns [$];
     tb_request fill [$];
     tb_request batch [$];
@@ -1670,7 +1623,6 @@ module mcfe_tb;
   // writes have left the low entries. No write may leave before its line's read, and every request must
   // be issued once the reads return.
   task automatic held_read_pairs(int channel, bit reads_high);
-    /*verilator no_inline_task*/
     tb_request fill [$];
     tb_request plugs [$];
     tb_request fillers [$];
@@ -1729,7 +1681,6 @@ module mcfe_tb;
   endtask
 
   task automatic test_ordering();
-    /*verilator no_inline_task*/
     tb_request list [$];
     tb_request first;
     tb_stream_cfg cfg;
@@ -1884,7 +1835,6 @@ module mcfe_tb;
   endtask
 
   task automatic test_flow();
-    /*verilator no_inline_task*/
     tb_stream_cfg cfg;
     tb_request list [$];
     int per_channel [4];
@@ -2033,7 +1983,6 @@ module mcfe_tb;
   endtask
 
   task automatic test_bias();
-    /*verilator no_inline_task*/
     tb_stream_cfg cfg;
     tb_request list [$];
     tb_bias_event bias;
@@ -2193,7 +2142,6 @@ module mcfe_tb;
   endtask
 
   task automatic test_reset_link();
-    /*verilator no_inline_task*/
     tb_stream_cfg cfg;
     tb_request held [4];
     int issued;
@@ -2540,7 +2488,6 @@ module mcfe_tb;
   // The ring takes ring_in again from the third edge after its pin rises. A write of BIAS_GRANULE is sent to
   // be sampled at the second, where it must be lost, and a read of it at the third.
   task automatic arm_ring_first(output tb_ring_op first, input logic [31:0] granule);
-    /*verilator no_inline_task*/
     tb_ring_op early;
     early = new();
     early.hop = 0;
@@ -2555,7 +2502,6 @@ module mcfe_tb;
   endtask
 
   task automatic check_ring_first(tb_ring_op first, logic [31:0] granule);
-    /*verilator no_inline_task*/
     while (!first.done && !env.abort)
       @(posedge clk_ring);
     if (first.lost)
@@ -2569,7 +2515,6 @@ module mcfe_tb;
   // answered with data 0 and have no effect, or it is answered with its data and takes effect.
   task automatic release_with_ring_write(bit link, logic [3:0] chans, real start, int hop, logic [11:0] addr,
                                          logic [31:0] value, logic [31:0] previous);
-    /*verilator no_inline_task*/
     tb_ring_op op;
     logic [31:0] after;
     forever begin
@@ -2606,7 +2551,6 @@ module mcfe_tb;
   // Requests to a reset channel stop shortly before its reset, so that other channels stay busy through it.
   // The link can still stall behind a kept request, so the release never waits for an idle host.
   task automatic reset_with_access(bit link, logic [3:0] chans, bit ring, tb_stream_cfg cfg);
-    /*verilator no_inline_task*/
     tb_request list [$];
     tb_request read;
     tb_plan plan;
@@ -2668,7 +2612,6 @@ module mcfe_tb;
   endtask
 
   task automatic test_reset_chan();
-    /*verilator no_inline_task*/
     tb_stream_cfg cfg;
     tb_request list [$];
     tb_request after [$];
@@ -2776,7 +2719,6 @@ module mcfe_tb;
   // The write's packet is sampled at ring_in offset ring edges before F1 of the ring reset, so offset 0
   // puts it at F1 and offsets -1 to -3 at F2 to F4.
   task automatic ring_write_under_reset(tb_ring_op op, int offset);
-    /*verilator no_inline_task*/
     real start;
     if (offset >= 0) begin
       env.ring_ops.push_back(op);
@@ -2801,7 +2743,6 @@ module mcfe_tb;
   endtask
 
   task automatic test_reset_ring();
-    /*verilator no_inline_task*/
     tb_stream_cfg cfg;
     tb_bias_event bias;
     tb_ring_op op;
@@ -2947,7 +2888,6 @@ module mcfe_tb;
   endtask
 
   task automatic test_reset_all();
-    /*verilator no_inline_task*/
     tb_stream_cfg cfg;
     tb_request list [$];
     tb_request first;
@@ -3051,7 +2991,6 @@ module mcfe_tb;
   endtask
 
   task automatic finish_run();
-    /*verilator no_inline_task*/
     string cases;
     cases = "";
     foreach (env.cov[bin])
@@ -3072,7 +3011,14 @@ module mcfe_tb;
     $fatal(1, "BENCH FAIL");
   endtask
 
-  initial begin
+  function automatic string run_name();
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    return name;
+  endfunction
+
+  task automatic start_run();
     setup();
     fork
       begin
@@ -3089,21 +3035,93 @@ module mcfe_tb;
       end
     join_none
     start_up();
-    case (env.test)
-      "workload": test_workload();
-      "latency": test_latency();
-      "allread": test_allread();
-      "allwrite": test_allwrite();
-      "ordering": test_ordering();
-      "flow": test_flow();
-      "bias": test_bias();
-      "reset_link": test_reset_link();
-      "reset_chan": test_reset_chan();
-      "reset_ring": test_reset_ring();
-      "reset_all": test_reset_all();
-      default: env.fail($sformatf("no run named %s", env.test));
-    endcase
-    finish_run();
-  end
+  endtask
+
+  // each run is a process of its own, because in one process, with every task inlined, the bench
+  // compiled to a single function of 73,000 lines, which took about nine minutes
+  initial
+    if (run_name() == "workload") begin
+      start_run();
+      test_workload();
+      finish_run();
+    end
+
+  initial
+    if (run_name() == "latency") begin
+      start_run();
+      test_latency();
+      finish_run();
+    end
+
+  initial
+    if (run_name() == "allread") begin
+      start_run();
+      test_allread();
+      finish_run();
+    end
+
+  initial
+    if (run_name() == "allwrite") begin
+      start_run();
+      test_allwrite();
+      finish_run();
+    end
+
+  initial
+    if (run_name() == "ordering") begin
+      start_run();
+      test_ordering();
+      finish_run();
+    end
+
+  initial
+    if (run_name() == "flow") begin
+      start_run();
+      test_flow();
+      finish_run();
+    end
+
+  initial
+    if (run_name() == "bias") begin
+      start_run();
+      test_bias();
+      finish_run();
+    end
+
+  initial
+    if (run_name() == "reset_link") begin
+      start_run();
+      test_reset_link();
+      finish_run();
+    end
+
+  initial
+    if (run_name() == "reset_chan") begin
+      start_run();
+      test_reset_chan();
+      finish_run();
+    end
+
+  initial
+    if (run_name() == "reset_ring") begin
+      start_run();
+      test_reset_ring();
+      finish_run();
+    end
+
+  initial
+    if (run_name() == "reset_all") begin
+      start_run();
+      test_reset_all();
+      finish_run();
+    end
+
+  initial
+    if (!(run_name() inside {"workload", "latency", "allread", "allwrite", "ordering", "flow", "bias",
+                             "reset_link", "reset_chan", "reset_ring", "reset_all"})) begin
+      start_run();
+      env.fail($sformatf("no run named %s", env.test));
+      finish_run();
+    end
 
 endmodule
