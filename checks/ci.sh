@@ -52,10 +52,9 @@ collect() {
 }
 
 # sign-off of the sources at both levels, beside the flow: lock, design description, bench, coverage
-# and mutants
-for level in mcfe_chan mcfe_top; do
-    step_background "sources $level" signoff run signoff/$level.toml --only "$CI_SIGNOFF_CHECKS" -j 4 --out build/ci/$level
-done
+# and mutants. the top's mutant runs are the longest step of CI, so the top gets more jobs.
+step_background "sources mcfe_chan" signoff run signoff/mcfe_chan.toml --only "$CI_SIGNOFF_CHECKS" -j 4 --out build/ci/mcfe_chan
+step_background "sources mcfe_top" signoff run signoff/mcfe_top.toml --only "$CI_SIGNOFF_CHECKS" -j 6 --out build/ci/mcfe_top
 
 # partition flow through placement, with its placement and floorplan checks
 step "place mcfe_chan" make place-mcfe_chan

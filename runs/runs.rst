@@ -49,6 +49,9 @@ Run                                Level      Stage reached           WNS (ps)  
 2026-12-24 ECO at 10 ps, clean     mcfe_chan  sign-off PASS           +116.0    0         +9.5       0         0      5,369.9
 2026-12-24 ECO at 10 ps, clean     mcfe_top   sign-off FAIL (cross.)  --        --        --         0         0      16,169.8
 2026-12-24 scan entry first        mcfe_top   sign-off PASS           +55.9     0         +9.3       0         0      16,169.8
+2026-12-25 CI, one bench process    both       CI pass, 2,419 s        --        --        --         --        --     --
+2026-12-25 CI, tasks out of line    both       CI FAIL (bench)         --        --        --         --        --     --
+2026-12-25 CI, a process per run    both       CI pass, 1,412 s        --        --        --         --        --     --
 =================================  =========  ======================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -78,3 +81,5 @@ Records:
 - ``2026-12-24-eco-signoff.rst``: ``make signoff`` from a clean checkout with the ECO stage.
 - ``2026-12-25-mutants.rst``: the survivors of both draws at both levels, the checks that now catch
   them or the reason they stay, and the full-load windows of the bench.
+- ``2026-12-25-ci-time.rst``: CI's time, traced to the bench's compile, the change to the bench that
+  failed and the one that stands, and CI's steps before and after.
