@@ -54,7 +54,8 @@ tasks out of line (withdrawn)   41 s           73 s           --
 one process per run             47 s           3 min 14 s     --
 ==============================  =============  =============  ===========
 
-CI, clean clones on cores 6 to 14 beside the partition's sign-off, with four jobs at each level:
+CI, clean clones on cores 6 to 14 beside the partition's sign-off (the last beside the top's
+layout), with four jobs at each level until c03e890, which gives the top six:
 
 ==========  =================  ====================  ==================  =======
 Commit      Bench              sources mcfe_chan     sources mcfe_top    Total
@@ -62,6 +63,7 @@ Commit      Bench              sources mcfe_chan     sources mcfe_top    Total
 8fa5975     one process        2,221 s               2,419 s             2,419 s
 4ba398a     tasks out of line  697 s, bench failed   1,070 s             1,070 s
 0823b94     one process a run  975 s                 1,412 s             1,412 s
+c03e890     same, top at six   1,076 s               1,101 s             1,101 s
 ==========  =================  ====================  ==================  =======
 
 On 0823b94 the top's mutant check took 23 minutes: 6 minutes to synthesize the mutated design,

@@ -52,6 +52,7 @@ Run                                Level      Stage reached           WNS (ps)  
 2026-12-25 CI, one bench process    both       CI pass, 2,419 s        --        --        --         --        --     --
 2026-12-25 CI, tasks out of line    both       CI FAIL (bench)         --        --        --         --        --     --
 2026-12-25 CI, a process per run    both       CI pass, 1,412 s        --        --        --         --        --     --
+2026-12-25 CI, top at six jobs      both       CI pass, 1,101 s        --        --        --         --        --     --
 =================================  =========  ======================  ========  ========  =========  ========  =====  ==========
 
 Records:
