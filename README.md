@@ -81,11 +81,10 @@ The test command is
 It runs the sources' sign-off checks of both levels (lock, design description, the testbench, coverage
 and mutants) beside the partition's flow through placement with its floorplan and placement checks,
 then the equivalence of the placed partition with its RTL, the top's synthesis and the early sign-off
-of both levels, and ends with a line that counts passed and failed steps. On a 15-core machine it took
-15 to 18 minutes when the machine was quiet (commits 8bb2bb9 and 4684380) and 24 to 25 minutes beside
-a sign-off run (6376c41, 67e2b9a, 0dea508). On 52db3bf it took 50 minutes (7 passed, 0 failed) beside
-a whole sign-off of the top, four power runs and the mutant runs of the new bench, which is above the
-20-minute aim. Its time alone on that commit was not measured.
+of both levels, and ends with a line that counts passed and failed steps, with each step's time. Its
+longest step is the top's mutant check. A clean clone of c03e890 passed it in 1,101 s (18 minutes) on
+nine of the machine's 15 cores, beside a layout run, against 2,419 s before the bench's runs were given
+a process each; the cause and the figures are in runs/2026-12-25-ci-time.rst.
 
 `make signoff` builds both levels from the committed files to GDS, with an ECO stage on each routed
 database that repairs what is left below its margins in the sign-off's own conditions, runs the
