@@ -52,9 +52,9 @@ of 52db3bf was judged by its own bench, coverage and mutant runs. Each figure be
 | Channels between partitions | ≤ 12 um | 11.88 um | own check, 8a0913c |
 | Die area (goal) | 8,450 um2 partition, 79,807 um2 top | 8,449.1 um2; 79,806 um2 | sign-off goals, 8a0913c and 377cf99 |
 | Power, sustained workload at TT | -- | partition 4.34 mW, top 306.0 mW (macros at 2.0 and 3.0 mW) | sign-off power, 8a0913c and 377cf99 |
-| Power at full load (all-read, all-write) | -- | partition 7.20 mW all-read, 6.81 mW all-write (channel 0 alone); top not measured (its two runs were still simulating when the session ended) | `make power-loads`, layouts of 8a0913c, bench of 52db3bf |
+| Power at full load (all-read, all-write) | -- | partition 7.20 mW all-read, 6.81 mW all-write (channel 0 alone); top 303.0 mW all-read, 311.4 mW all-write (link at its full rate) | `make power-loads`'s configurations on the layouts of 0823b94 |
 | Static IR drop, sustained workload | 1% partition, 2% top | 0.26%, 1.40% | sign-off ir, 8a0913c and 377cf99 |
-| Static IR drop, full load | 1% partition, 2% top | partition 0.26% (both runs); top not measured | `make power-loads`, layouts of 8a0913c, bench of 52db3bf |
+| Static IR drop, full load | 1% partition, 2% top | partition 0.26% in both runs (VSS; VDD 0.26% and 0.25%); top 1.41% all-read, 1.41% all-write (VDD; VSS 1.32% and 1.33%) | same runs |
 | Scan shift, reset X | every chain shifts; no unknown control output | 20 chains at the top (16 through the partitions) and 4 in the partition, 0 errors; 0 unknown | own checks, 8a0913c |
 | DRC, LVS, routing | clean | pass at both levels, 0 router violations | sign-off, 8a0913c and 377cf99 |
 | Die outline | about 1.3:1 | 247.968 x 321.840 um (1.30:1); partition 128.250 x 65.880 um | floorplan, 8a0913c |
