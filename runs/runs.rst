@@ -53,6 +53,8 @@ Run                                Level      Stage reached           WNS (ps)  
 2026-12-25 CI, tasks out of line    both       CI FAIL (bench)         --        --        --         --        --     --
 2026-12-25 CI, a process per run    both       CI pass, 1,412 s        --        --        --         --        --     --
 2026-12-25 CI, top at six jobs      both       CI pass, 1,101 s        --        --        --         --        --     --
+2026-12-25 one make signoff        mcfe_chan  sign-off PASS           +116.0    0         +9.5       0         0      5,369.9
+2026-12-25 one make signoff        mcfe_top   sign-off PASS           +55.9     0         +9.3       0         0      16,169.8
 =================================  =========  ======================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -84,3 +86,5 @@ Records:
   them or the reason they stay, and the full-load windows of the bench.
 - ``2026-12-25-ci-time.rst``: CI's time, traced to the bench's compile, the change to the bench that
   failed and the one that stands, and CI's steps before and after.
+- ``2026-12-25-signoff.rst``: one ``make signoff`` from a clean checkout of 0823b94, both levels
+  signed off with the own checks, and power and IR at full load.

@@ -1,6 +1,10 @@
 name,figure,value
 mcfe_chan,bench_allread_gbps,47.62
 mcfe_chan,bench_allwrite_gbps,43.16
+mcfe_chan,bench_full_chan_from_ns,3749.1
+mcfe_chan,bench_full_chan_to_ns,4498.2
+mcfe_chan,bench_full_link_from_ns,710.3
+mcfe_chan,bench_full_link_to_ns,3289.2
 mcfe_chan,bench_onechannel_write_beat_pct,41.1
 mcfe_chan,bench_read_return_ns,11.668
 mcfe_chan,bench_request_latency_ns,15.14
@@ -20,6 +24,10 @@ mcfe_chan,timed_endpoints,30234
 mcfe_chan,wire_length_um,272416
 mcfe_top,bench_allread_gbps,59.52
 mcfe_top,bench_allwrite_gbps,54.02
+mcfe_top,bench_full_chan_from_ns,3031
+mcfe_top,bench_full_chan_to_ns,3781
+mcfe_top,bench_full_link_from_ns,578.8
+mcfe_top,bench_full_link_to_ns,2642.4
 mcfe_top,bench_onechannel_write_beat_pct,32.6
 mcfe_top,bench_read_return_ns,9.877
 mcfe_top,bench_request_latency_ns,14.289

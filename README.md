@@ -9,55 +9,59 @@ holds 36 SRAMs and four copies of the partition `mcfe_chan`, six clocks and two 
 
 <img src="doc/images/mcfe_top_routed.png" width="300" alt="mcfe_top after routing">
 
-The picture is the routed top of 8a0913c (`make picture`, from the final stage's image): the bias SRAMs on the west
+The picture is the routed top of 0823b94 (`make picture`, from the final stage's image): the bias SRAMs on the west
 edge, each channel's eight regfiles in its band with its crossing unit's fence west of them, and the
 four partitions stacked on the east edge.
 
 ## Status
 
-Both levels pass the sign-off, in two invocations on the same layouts rather than in one `make
-signoff`. The RTL is frozen at commit 3876654. A clean checkout of 8a0913c built both levels to GDS
-with the ECO stage and ran `make signoff` (runs/2026-12-24-eco-signoff.rst). The partition `mcfe_chan`
-gave **SIGNOFF PASS** (27 passed). The top failed there on one crossing, a chain end that the
-synchroniser entry of a Gray pointer claimed. After the scan entry was moved first in the top's
-configuration (377cf99, configuration only), `make signoff-mcfe_top` in the same clone, on the same
-layouts, gave **SIGNOFF PASS** (29 passed). All seven of the project's own checks pass on these
-layouts. `signoff/pending` is empty. The sign-off runs used the bench of 8a0913c; the sharper bench
-of 52db3bf was judged by its own bench, coverage and mutant runs. Each figure below names its run.
+Both levels are signed off. One `make signoff` from a clean checkout of 0823b94, with an empty
+environment, built both levels to GDS with the ECO stage and gave **SIGNOFF PASS** for the partition
+`mcfe_chan` (27 passed) and for the top `mcfe_top` (29 passed), and all seven of the project's own
+checks passed (runs/2026-12-25-signoff.rst). `signoff/pending` is empty, and runs/signoff.csv is the
+record that run wrote. The RTL is frozen at commit 3876654. The commits after 0823b94 change only CI's
+job counts, the records, the picture and this README. Each figure below names its run.
+
+Open and weak points, each with its record: the top's mutants are at their bar (26 of 30, four
+survivors reasoned as unreachable by a short test or equivalent, by reading the RTL and not by proof;
+runs/2026-12-25-mutants.rst); clk_link's insertion is 330.4 ps against 350 ps; the bench has not been
+run in the four-state simulator since its last changes; the protocol models were not rerun, since
+`rumur` is not installed on this machine; CI's time alone on the whole machine is that of its landing
+run (runs/2026-12-25-ci-time.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| Sustained throughput (bench `workload`) | ≥ 51.0 GB/s | 59.20 GB/s | top sign-off bench, 377cf99 |
-| Request latency, west to east | ≤ 15.995 ns (7 link + 8 channel clocks) | 14.289 ns | bench `latency`, 377cf99 |
-| Read return, east to west | ≤ 12.467 ns (5 channel + 7 link clocks) | 9.877 ns | bench `latency`, 377cf99 |
-| All-write stream (review finding 6) | about the full link | 54.02 GB/s | bench `allwrite`, 377cf99 |
-| Testbench runs | all pass | 19 of 19 items at the top, 15 of 15 at the partition, RTL and both netlists | sign-off, 8a0913c and 377cf99 |
-| Coverage | 90% lines and branches | top 99.93% / 99.83%, partition 100% / 100% | sign-off coverage, 8a0913c and 377cf99, and the runs of 52db3bf |
-| Mutants caught | 85% of 30, 70% in control | bench of 52db3bf, default draw: top 26 of 30 (86.7%) / 19 of 20 (95%), partition 29 of 30 / 20 of 20; seed 2: top 26 of 30 / 19 of 20, partition 28 of 30 / 18 of 20. The sign-off runs, on the bench of 8a0913c: top 26 of 30 / 17 of 20, partition 28 of 30 / 20 of 20 | runs/2026-12-25-mutants.rst; sign-off mutants, 8a0913c and 377cf99 |
-| Partition size | 27,000 cells planned | 27,676 cells at QUEUE_DEPTH 48 | sign-off size, 8a0913c |
-| Top size (own logic) | 54,000 planned, 81,000 allowed | 53,449 cells | sign-off size, 377cf99 |
+| Sustained throughput (bench `workload`) | ≥ 51.0 GB/s | 59.20 GB/s | top sign-off bench, 0823b94 |
+| Request latency, west to east | ≤ 15.995 ns (7 link + 8 channel clocks) | 14.289 ns | bench `latency`, 0823b94 |
+| Read return, east to west | ≤ 12.467 ns (5 channel + 7 link clocks) | 9.877 ns | bench `latency`, 0823b94 |
+| All-write stream (review finding 6) | about the full link | 54.02 GB/s | bench `allwrite`, 0823b94 |
+| Testbench runs | all pass | 19 of 19 items at the top, 15 of 15 at the partition, RTL and both netlists | sign-off, 0823b94 |
+| Coverage | 90% lines and branches | top 99.93% / 99.83%, partition 100% / 100% | sign-off coverage, 0823b94 |
+| Mutants caught | 85% of 30, 70% in control | sign-off draw: top 26 of 30 (86.7%) / 19 of 20 (95%), partition 29 of 30 / 20 of 20; seed 2 (bench of 52db3bf): top 26 of 30 / 19 of 20, partition 28 of 30 / 18 of 20 | sign-off mutants, 0823b94; runs/2026-12-25-mutants.rst |
+| Partition size | 27,000 cells planned | 27,676 synthesized at QUEUE_DEPTH 48, 27,671 counted by the size check | sign-off size, 0823b94 |
+| Top size (own logic) | 54,000 planned, 81,000 allowed | 53,449 synthesized, 53,399 counted by the size check | sign-off size, 0823b94 |
 | Whole block | about 126,000 placed cells | 164,051 synthesized, 232,047 placed (specification, RTL freeze) | layouts of 8a0913c |
-| Partition setup, clk_ch 1.176 ns at SS | ≥ 0 | +116.0 ps | partition sign-off, 8a0913c |
+| Partition setup, clk_ch 1.176 ns at SS | ≥ 0 | +116.0 ps | partition sign-off, 0823b94 |
 | Partition hold, SS and FF, func and shift | ≥ 0 | +9.5 ps (FF) | same run |
-| Top setup, clk_link 0.941 ns at SS | ≥ 0 | +55.9 ps (bias SRAM into `u_route`, timed with the partition's views) | top sign-off, 377cf99 |
+| Top setup, clk_link 0.941 ns at SS | ≥ 0 | +55.9 ps (bias SRAM into `u_route`, timed with the partition's views) | top sign-off, 0823b94 |
 | Top hold, SS and FF, func and shift | ≥ 0 | +9.3 ps (FF, link input ports) | same run |
-| Flat timing across the hierarchy, both modes | ≥ 0 | setup +60.5 ps, hold +10.3 ps (inside `u_chan1`), +10.5 ps in the top | own check, 8a0913c |
-| Clock skew within a level | 80 ps | partition 26.7 ps, top 46.4 ps (clk_link), at SS | own check, 8a0913c |
-| Clock skew across the hierarchy | 100 ps | 51.4 ps (clk_ch1) | own check, 8a0913c |
-| Insertion delay within a level | 350 ps | partition 255.0 ps; top 330.4 ps on clk_link, 290.0 to 311.9 ps on the channel clocks | own check, 8a0913c |
-| Insertion delay across the hierarchy | 600 ps | 322.6 ps (clk_ch0) | own check, 8a0913c |
-| Hold-buffer area | 8% partition, 10% top | 3.41%, 3.23% | own check, 8a0913c |
-| SLVT share | ≤ 32% | 0% at both levels | own check, 8a0913c |
-| Start utilization | 52% partition, 53% top | 52.0%; 52.7% beside the partition stack | floorplan, 8a0913c |
-| Channels between partitions | ≤ 12 um | 11.88 um | own check, 8a0913c |
-| Die area (goal) | 8,450 um2 partition, 79,807 um2 top | 8,449.1 um2; 79,806 um2 | sign-off goals, 8a0913c and 377cf99 |
-| Power, sustained workload at TT | -- | partition 4.34 mW, top 306.0 mW (macros at 2.0 and 3.0 mW) | sign-off power, 8a0913c and 377cf99 |
+| Flat timing across the hierarchy, both modes | ≥ 0 | setup +60.5 ps, hold +10.3 ps (inside `u_chan1`), +10.5 ps in the top | own check, 0823b94 |
+| Clock skew within a level | 80 ps | partition 26.7 ps, top 46.4 ps (clk_link), at SS | own check, 0823b94 |
+| Clock skew across the hierarchy | 100 ps | 51.4 ps (clk_ch1) | own check, 0823b94 |
+| Insertion delay within a level | 350 ps | partition 255.0 ps; top 330.4 ps on clk_link, 290.0 to 311.9 ps on the channel clocks | own check, 0823b94 |
+| Insertion delay across the hierarchy | 600 ps | 322.6 ps (clk_ch0) | own check, 0823b94 |
+| Hold-buffer area | 8% partition, 10% top | 3.41%, 3.23% | own check, 0823b94 |
+| SLVT share | ≤ 32% | 0% at both levels | own check, 0823b94 |
+| Start utilization | 52% partition, 53% top | 52.0%; 52.7% beside the partition stack | floorplan, 0823b94 |
+| Channels between partitions | ≤ 12 um | 11.88 um | own check, 0823b94 |
+| Die area (goal) | 8,450 um2 partition, 79,807 um2 top | 8,449.1 um2; 79,806 um2 | sign-off goals, 0823b94 |
+| Power, sustained workload at TT | -- | partition 4.34 mW, top 306.0 mW (macros at 2.0 and 3.0 mW) | sign-off power, 0823b94 |
 | Power at full load (all-read, all-write) | -- | partition 7.20 mW all-read, 6.81 mW all-write (channel 0 alone); top 303.0 mW all-read, 311.4 mW all-write (link at its full rate) | `make power-loads`'s configurations on the layouts of 0823b94 |
-| Static IR drop, sustained workload | 1% partition, 2% top | 0.26%, 1.40% | sign-off ir, 8a0913c and 377cf99 |
+| Static IR drop, sustained workload | 1% partition, 2% top | 0.26%, 1.40% | sign-off ir, 0823b94 |
 | Static IR drop, full load | 1% partition, 2% top | partition 0.26% in both runs (VSS; VDD 0.26% and 0.25%); top 1.41% all-read, 1.41% all-write (VDD; VSS 1.32% and 1.33%) | same runs |
-| Scan shift, reset X | every chain shifts; no unknown control output | 20 chains at the top (16 through the partitions) and 4 in the partition, 0 errors; 0 unknown | own checks, 8a0913c |
-| DRC, LVS, routing | clean | pass at both levels, 0 router violations | sign-off, 8a0913c and 377cf99 |
-| Die outline | about 1.3:1 | 247.968 x 321.840 um (1.30:1); partition 128.250 x 65.880 um | floorplan, 8a0913c |
+| Scan shift, reset X | every chain shifts; no unknown control output | 20 chains at the top (16 through the partitions) and 4 in the partition, 0 errors; 0 unknown | own checks, 0823b94 |
+| DRC, LVS, routing | clean | pass at both levels, 0 router violations | sign-off, 0823b94 |
+| Die outline | about 1.3:1 | 247.968 x 321.840 um (1.30:1); partition 128.250 x 65.880 um | floorplan, 0823b94 |
 
 Paths through the regfiles and SRAMs rest on their typical-only models with a 10% derate, and the
 top is timed with the partition's views, so the top's timing figures are estimates.
