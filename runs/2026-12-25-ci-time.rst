@@ -69,5 +69,5 @@ c03e890     same, top at six   1,076 s               1,101 s             1,101 s
 On 0823b94 the top's mutant check took 23 minutes: 6 minutes to synthesize the mutated design,
 5 minutes to build its bench and 10.5 minutes for the mutant runs at four jobs. The mutants
 caught are unchanged: the top's survivors are 1, 10, 12 and 23 of the draw over all modules and 96
-in control, the partition's survivor is 13. CI's time alone on the whole machine is that of the
-landing's own CI run, which this record does not give.
+in control, the partition's survivor is 13. A clean clone of ab55c64, whose code is that of
+c03e890, ran CI alone on the whole machine (15 cores) in 735 s, 12 minutes, with 7 steps passed.

@@ -53,6 +53,7 @@ Run                                Level      Stage reached           WNS (ps)  
 2026-12-25 CI, tasks out of line    both       CI FAIL (bench)         --        --        --         --        --     --
 2026-12-25 CI, a process per run    both       CI pass, 1,412 s        --        --        --         --        --     --
 2026-12-25 CI, top at six jobs      both       CI pass, 1,101 s        --        --        --         --        --     --
+2026-12-25 CI alone, 15 cores       both       CI pass, 735 s          --        --        --         --        --     --
 2026-12-25 one make signoff        mcfe_chan  sign-off PASS           +116.0    0         +9.5       0         0      5,369.9
 2026-12-25 one make signoff        mcfe_top   sign-off PASS           +55.9     0         +9.3       0         0      16,169.8
 =================================  =========  ======================  ========  ========  =========  ========  =====  ==========

@@ -26,8 +26,7 @@ Open and weak points, each with its record: the top's mutants are at their bar (
 survivors reasoned as unreachable by a short test or equivalent, by reading the RTL and not by proof;
 runs/2026-12-25-mutants.rst); clk_link's insertion is 330.4 ps against 350 ps; the bench has not been
 run in the four-state simulator since its last changes; the protocol models were not rerun, since
-`rumur` is not installed on this machine; CI's time alone on the whole machine is that of its landing
-run (runs/2026-12-25-ci-time.rst).
+`rumur` is not installed on this machine.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -86,9 +85,9 @@ It runs the sources' sign-off checks of both levels (lock, design description, t
 and mutants) beside the partition's flow through placement with its floorplan and placement checks,
 then the equivalence of the placed partition with its RTL, the top's synthesis and the early sign-off
 of both levels, and ends with a line that counts passed and failed steps, with each step's time. Its
-longest step is the top's mutant check. A clean clone of c03e890 passed it in 1,101 s (18 minutes) on
-nine of the machine's 15 cores, beside a layout run, against 2,419 s before the bench's runs were given
-a process each; the cause and the figures are in runs/2026-12-25-ci-time.rst.
+longest step is the top's mutant check. A clean clone of ab55c64 passed it in 735 s (12 minutes) alone
+on the machine's 15 cores. On nine cores beside a layout run it took 1,101 s, against 2,419 s before
+the bench's runs were given a process each (runs/2026-12-25-ci-time.rst).
 
 `make signoff` builds both levels from the committed files to GDS, with an ECO stage on each routed
 database that repairs what is left below its margins in the sign-off's own conditions, runs the
