@@ -2887,10 +2887,53 @@ module mcfe_tb;
     require("ring_packet_before_reset_end", 3);
   endtask
 
+  // A read's descriptor crosses to its channel in the link clocks after its flit is sent, and its data
+  // back to the link in the channel clocks after it returns, so the resets fall on each clock of both.
+  // With link and chan, chan means every channel.
+  task automatic crossing_sweep(bit link, bit chan, bit ring, string bin);
+    tb_request list [$];
+    tb_request first;
+    int channel;
+    logic [3:0] chans;
+    mc_profile(100, 100, 0, 0, 0, 0);
+    env.tx_ready_pct = 100;
+    for (int offset = 0; offset < scaled(12); offset++) begin
+      channel = offset % 4;
+      chans = !chan ? 4'h0 : link ? 4'hf : 4'(1 << channel);
+      list.delete();
+      first = read_to(channel);
+      list.push_back(first);
+      send_batch(list);
+      while (!first.sent && !env.abort)
+        @(posedge clk_link);
+      repeat (offset)
+        @(posedge clk_link);
+      pulse_resets(link, chans, ring, RESET_NS);
+      wait_credits(REQUEST_CREDITS, 3000.0);
+      drain(20, 5000.0);
+      env.hit(bin);
+    end
+    for (int offset = 0; offset < scaled(8); offset++) begin
+      channel = offset % 4;
+      chans = !chan ? 4'h0 : link ? 4'hf : 4'(1 << channel);
+      list.delete();
+      first = read_to(channel);
+      list.push_back(first);
+      send_batch(list);
+      while (!first.rd_returned && !env.abort)
+        @(posedge clk_link);
+      repeat (offset)
+        @(posedge clk_ch[channel]);
+      pulse_resets(link, chans, ring, RESET_NS);
+      wait_credits(REQUEST_CREDITS, 3000.0);
+      drain(20, 5000.0);
+      env.hit(bin);
+    end
+  endtask
+
   task automatic test_reset_all();
     tb_stream_cfg cfg;
     tb_request list [$];
-    tb_request first;
     tb_ring_op op;
     bit link;
     logic [3:0] chans;
@@ -2945,36 +2988,13 @@ module mcfe_tb;
     end
 
     section("all resets over each crossing cycle");
-    mc_profile(100, 100, 0, 0, 0, 0);
-    env.tx_ready_pct = 100;
-    for (int offset = 0; offset < scaled(12); offset++) begin
-      channel = offset % 4;
-      list.delete();
-      first = read_to(channel);
-      list.push_back(first);
-      send_batch(list);
-      while (!first.sent && !env.abort)
-        @(posedge clk_link);
-      repeat (offset)
-        @(posedge clk_link);
-      pulse_resets(1'b1, 4'hf, 1'b1, RESET_NS);
-      wait_credits(REQUEST_CREDITS, 3000.0);
-      drain(20, 5000.0);
-    end
-    for (int offset = 0; offset < scaled(8); offset++) begin
-      channel = offset % 4;
-      list.delete();
-      first = read_to(channel);
-      list.push_back(first);
-      send_batch(list);
-      while (!first.rd_returned && !env.abort)
-        @(posedge clk_link);
-      repeat (offset)
-        @(posedge clk_ch[channel]);
-      pulse_resets(1'b1, 4'hf, 1'b1, RESET_NS);
-      wait_credits(REQUEST_CREDITS, 3000.0);
-      drain(20, 5000.0);
-    end
+    crossing_sweep(1'b1, 1'b1, 1'b1, "all_resets_crossing");
+
+    section("link reset alone over each crossing cycle");
+    crossing_sweep(1'b1, 1'b0, 1'b0, "link_alone_crossing");
+
+    section("channel reset alone over each crossing cycle");
+    crossing_sweep(1'b0, 1'b1, 1'b0, "chan_alone_crossing");
 
     section("one request to each channel");
     list.delete();
@@ -2988,6 +3008,9 @@ module mcfe_tb;
     require("link_first_cycle_flit", 3);
     require("ring_first_cycle_access", 3);
     require("chan_first_cycle_access", 3);
+    require("all_resets_crossing", scaled(12) + scaled(8));
+    require("link_alone_crossing", scaled(12) + scaled(8));
+    require("chan_alone_crossing", scaled(12) + scaled(8));
   endtask
 
   task automatic finish_run();
