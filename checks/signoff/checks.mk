@@ -21,6 +21,9 @@ FLAT_CORNERS = slow fast
 KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 KIT_SEQUENTIAL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
 
+# the package that the reset benches import, which a netlist does not hold
+BENCH_PACKAGES = rtl/common/mcfe_pkg.sv
+
 # each check reads the level's final database and the SPEF beside it. to try the checks on an
 # earlier stage, point CHECK_DB_LEVEL at its database and set CHECK_ESTIMATES=1, which lets the
 # timing checks run on wires estimated from the placement.
@@ -55,11 +58,18 @@ check-scan-shift-$(1): $(CHECK_DIR_$(1))/netlist.v $(call block_netlists,$(1))
 		--chains $(SCAN_CHAINS_$(1)) --kit-models $(KIT_CELL_MODELS) \
 		--models $(foreach m,$(MACROS_$(1)),rtl/macros/$(m).v) --out $(CHECK_DIR_$(1))/scan_shift
 
-check-reset-x-$(1):
-	@echo "$(1): control outputs after reset, four states"
-	@$(PYTHON) checks/signoff/reset_x.py --design designs/$(1).json --bench tests/cases/$(1)_reset_x_tb.sv \
+# on the RTL and then on the final netlists, each from unknown values
+check-reset-x-$(1): $(CHECK_DIR_$(1))/netlist.v $(call block_netlists,$(1))
+	@echo "$(1): control outputs after reset, four states, RTL and netlist"
+	@status=0; \
+	$(PYTHON) checks/signoff/reset_x.py --design designs/$(1).json --bench tests/cases/$(1)_reset_x_tb.sv \
 		--top $(1)_reset_x_tb --models $(foreach m,$(MACROS_$(1)),rtl/macros/$(m).v) \
-		--library $(KIT_SEQUENTIAL_MODELS) --out $(CHECK_DIR_$(1))/reset_x
+		--library $(KIT_SEQUENTIAL_MODELS) --out $(CHECK_DIR_$(1))/reset_x || status=1; \
+	$(PYTHON) checks/signoff/reset_x.py --design designs/$(1).json --bench tests/cases/$(1)_reset_x_tb.sv \
+		--top $(1)_reset_x_tb --models $(foreach m,$(MACROS_$(1)),rtl/macros/$(m).v) \
+		--netlists $$^ --packages $(BENCH_PACKAGES) --kit-models $(KIT_CELL_MODELS) \
+		--out $(CHECK_DIR_$(1))/reset_x_netlist || status=1; \
+	exit $$$$status
 
 check-clock-tree-$(1): $(CHECK_DIR_$(1))/netlist.v $(call block_netlists,$(1))
 	@echo "$(1): clock skew, insertion and clock-path slew"

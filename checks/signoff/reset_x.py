@@ -7,6 +7,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from scan_shift import CheckError, write_cell_models
+
 
 def fail(message):
     print(f"FAIL reset x: {message}")
@@ -19,21 +21,34 @@ parser.add_argument("--bench", required=True)
 parser.add_argument("--top", required=True, help="module of the bench")
 parser.add_argument("--models", nargs="*", default=[], help="macro models")
 parser.add_argument("--library", nargs="*", default=[], help="cell models, read only where instantiated")
+parser.add_argument("--netlists", nargs="*", default=[], help="the level's netlist and its blocks', in place of the RTL")
+parser.add_argument("--packages", nargs="*", default=[], help="packages that the bench imports, for a netlist")
+parser.add_argument("--kit-models", nargs="*", default=[], help="the kit's cell models, for a netlist")
 parser.add_argument("--out", required=True)
 parser.add_argument("--timeout", type=int, default=1200)
 args = parser.parse_args()
 
-command = os.environ.get("SIMULATE_RTL", "")
+simulator = "SIMULATE_NETLIST" if args.netlists else "SIMULATE_RTL"
+command = os.environ.get(simulator, "")
 if not command:
-    fail("SIMULATE_RTL names no simulator")
-for path in [args.design, args.bench, *args.models, *args.library]:
+    fail(f"{simulator} names no simulator")
+if args.netlists and not (args.packages and args.kit_models):
+    fail("a netlist needs the bench's packages and the kit's cell models")
+for path in [args.design, args.bench, *args.models, *args.library, *args.netlists, *args.packages, *args.kit_models]:
     if not Path(path).is_file():
         fail(f"{path} is missing")
 
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
-files = json.loads(Path(args.design).read_text())["files"]
-lines = [*files, *args.models, *[f"-v {path}" for path in args.library], args.bench]
+if args.netlists:
+    try:
+        write_cell_models(args.kit_models, out / "cells.v")
+    except CheckError as error:
+        fail(str(error))
+    lines = [*args.packages, *args.netlists, *args.models, str(out / "cells.v"), args.bench]
+else:
+    files = json.loads(Path(args.design).read_text())["files"]
+    lines = [*files, *args.models, *[f"-v {path}" for path in args.library], args.bench]
 file_list = out / "files.f"
 file_list.write_text("\n".join(lines) + "\n")
 
@@ -61,7 +76,8 @@ if status != 0:
 if not counts or not verdict:
     fail(f"no verdict in {log}")
 samples, unknown = (int(value) for value in counts[-1].groups())
-print(f"{Path(args.design).stem}: {samples} samples of control outputs, {unknown} unknown")
+source = "netlist" if args.netlists else "RTL"
+print(f"{Path(args.design).stem} {source}: {samples} samples of control outputs, {unknown} unknown")
 if verdict[-1] != "RESET X PASS":
     fail(verdict[-1])
-print(f"pass reset x: {Path(args.design).stem}")
+print(f"pass reset x: {Path(args.design).stem} {source}")
