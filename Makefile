@@ -88,6 +88,10 @@ endef
 
 FORCE:
 
+# hand-off folder of a level, and the corners at which its worst slack is read
+handoff_dir = build/handoff/$(1)
+HANDOFF_CORNERS = slow fast
+
 # Views come from the routed database. CI, which only places the partition, gives VIEW_STAGE=detail_place
 # for the top's synthesis, and the stamp holds the stage, so the views are written again from the
 # routed database afterwards.
@@ -180,19 +184,25 @@ signoff-$(1): $(foreach stage,$(ROUTE_STAGES),build/$(1)/reports/$(stage).done) 
 	signoff run signoff/$(1).toml -j $(THREADS) $$(SIGNOFF_FLAGS)
 
 # hand-off views: GDS, abstract, timing views, netlist, parasitics, constraints of each mode and the
-# hold-buffer report
+# hold-buffer report with the worst slack of each mode at the slow and the fast corner
 handoff-$(1): $(foreach stage,$(ROUTE_STAGES),build/$(1)/reports/$(stage).done) build/$(1)/final.gds views-$(1) \
 	check-hold-buffers-$(1)
-	@mkdir -p build/handoff/$(1)
+	@mkdir -p $(call handoff_dir,$(1))
 	@$(foreach mode,$(MODES),$$($(1)_env) STAGE=final IN_DB=build/$(1)/final.odb SIGNOFF_MODE=$(mode) \
-		OUT_SDC=build/handoff/$(1)/$(1)_$(mode).sdc $(if $(filter func,$(mode)),OUT_NETLIST=build/handoff/$(1)/$(1).v) \
+		OUT_SDC=$(call handoff_dir,$(1))/$(1)_$(mode).sdc \
+		$(if $(filter func,$(mode)),OUT_NETLIST=$(call handoff_dir,$(1))/$(1).v OUT_SPEF=$(call handoff_dir,$(1))/$(1).spef) \
 		DONT_USE_CELLS="$(DONT_USE_LAYOUT)" $(LAYOUT_TOOL) -log build/$(1)/logs/handoff_$(mode).log \
 		flow/stages/handoff.tcl > /dev/null || (tail -20 build/$(1)/logs/handoff_$(mode).log; exit 1);)
-	@cp build/$(1)/final.gds build/handoff/$(1)/$(1).gds
-	@cp build/$(1)/final.spef build/handoff/$(1)/$(1).spef
-	@cp build/$(1)/views/$(1).lef $(foreach c,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(c).lib) build/handoff/$(1)/
-	@cp $$(CHECK_DIR_$(1))/hold_buffers.rst build/handoff/$(1)/$(1)_hold_buffers.rst
-	@ls build/handoff/$(1)
+	@$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_env) STAGE=final IN_DB=build/$(1)/final.odb \
+		SIGNOFF_MODE=$(mode) CORNERS=$(corner) SPEF_FILE=$(call handoff_dir,$(1))/$(1).spef \
+		OUT_TIMING=build/$(1)/logs/handoff_timing_$(mode)_$(corner).txt DONT_USE_CELLS="$(DONT_USE_LAYOUT)" \
+		$(LAYOUT_TOOL) -log build/$(1)/logs/handoff_timing_$(mode)_$(corner).log flow/stages/handoff_timing.tcl \
+		> /dev/null || (tail -20 build/$(1)/logs/handoff_timing_$(mode)_$(corner).log; exit 1);))
+	@tclsh flow/stages/hold_table.tcl $(1) $$(CHECK_DIR_$(1))/hold_buffers.rst $(call handoff_dir,$(1))/$(1)_hold_buffers.rst \
+		$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),build/$(1)/logs/handoff_timing_$(mode)_$(corner).txt))
+	@cp build/$(1)/final.gds $(call handoff_dir,$(1))/$(1).gds
+	@cp build/$(1)/views/$(1).lef $(foreach c,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(c).lib) $(call handoff_dir,$(1))/
+	@ls $(call handoff_dir,$(1))
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) route-$(1) early-$(1) views-$(1) signoff-$(1) handoff-$(1)
 endef

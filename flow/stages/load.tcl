@@ -104,6 +104,9 @@ proc load_parasitics {} {
         return
     }
     set spef [file rootname $::env(IN_DB)].spef
+    if {[info exists ::env(SPEF_FILE)]} {
+        set spef $::env(SPEF_FILE)
+    }
     if {[file exists $spef]} {
         foreach corner $::corners {
             read_spef -corner $corner $spef
