@@ -25,7 +25,7 @@ tool-versions:
 # real folder behind build/ with every input copied one folder below. Only exit 0 is a proof: 1 is a
 # difference and 2 no answer.
 define eqcheck_rules
-eqcheck-$(1): build/$(1)/eqcheck/proved
+equivalence-$(1): build/$(1)/eqcheck/proved
 
 build/$(1)/eqcheck/in/ref.v: build/$(1)/stamps/synth.sum
 	@mkdir -p $$(@D)
@@ -55,7 +55,7 @@ build/$(1)/eqcheck/proved: build/$(1)/eqcheck/job.yaml
 		if [ $$$$status -ne 0 ]; then echo "$(1): equivalence not proved (exit $$$$status)"; exit 1; fi
 	@touch $$@
 
-.PHONY: eqcheck-$(1)
+.PHONY: equivalence-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
