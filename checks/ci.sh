@@ -60,7 +60,7 @@ step_background "sources mcfe_top" signoff run signoff/mcfe_top.toml --only "$CI
 step "place mcfe_chan" make place-mcfe_chan
 
 # placed partition netlist against the RTL
-step "equivalence mcfe_chan" make eqcheck-mcfe_chan
+step "equivalence mcfe_chan" make equivalence-mcfe_chan
 
 # constraints and taps of both levels
 step "early mcfe_chan" signoff run signoff/mcfe_chan.toml --early build/mcfe_chan/detail_place.def --out build/ci/early_mcfe_chan

@@ -1,7 +1,7 @@
 mcfe_chan equivalence of the placed netlist, 2026-12-23
 =======================================================
 
-``make eqcheck-mcfe_chan`` compares the netlist of ``detail_place``, the last stage that CI runs,
+``make equivalence-mcfe_chan`` compares the netlist of ``detail_place``, the last stage that CI runs,
 with the RTL. That netlist holds the scan flops, the stitched chains with their lockup latch and the
 cells of repair, and is written from the database without taps. The reference is written from the
 RTL without ``scan_out``, which the RTL ties to 0, and the compared copy of the netlist keeps the
