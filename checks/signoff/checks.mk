@@ -1,5 +1,3 @@
-# the project's own sign-off checks, for the targets that the sign-off command does not measure
-
 include tools/checks.mk
 
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)

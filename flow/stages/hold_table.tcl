@@ -1,4 +1,3 @@
-# hold-buffer report of one level with its worst slack in each mode at each corner
 lassign $argv design source target
 set results [lrange $argv 3 end]
 
