@@ -10,5 +10,34 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 set channel [open $::env(OUT_TIMING) w]
 puts $channel [format "%s %s setup %.1f hold %.1f" $session_mode $corner $setup $hold]
-close $channel
 puts [format "handoff timing: %s %s %s setup %.1f ps, hold %.1f ps" $design $session_mode $corner $setup $hold]
+
+# In shift every clock port carries the one tester clock, so the skew that the chiplet adds between
+# two ports comes off the slack of the paths between their clocks: hold where the capturing clock is
+# late, setup where it is early.
+if {$session_mode eq "shift"} {
+    set clocks {}
+    foreach clock [all_clocks] {
+        lappend clocks [get_name $clock]
+    }
+    set clocks [lsort $clocks]
+    foreach launch $clocks {
+        foreach capture $clocks {
+            if {$launch eq $capture} {
+                continue
+            }
+            set slacks {}
+            foreach check {max min} {
+                set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                    -path_delay $check -group_path_count 1]
+                if {[llength $paths] == 0} {
+                    lappend slacks none
+                } else {
+                    lappend slacks [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+                }
+            }
+            puts $channel "pair $launch $capture setup [lindex $slacks 0] hold [lindex $slacks 1]"
+        }
+    }
+}
+close $channel
