@@ -254,13 +254,18 @@ Results
    * - messages
      - pass
      - 2,028,715
-     - 82 s
+     - 121 s
    * - scheduler
      - pass
      - 2,392
-     - under 1 s
+     - 1 s
 
-Both were run on 2 threads with rumur 2025.02.02. The message model spends
+The table is the last ``make model``, run on 2 threads with rumur 2025.02.02
+(Debian's package) on two cores that it shared with nothing else, while other
+cores of the machine built the testbench. An earlier run of the same models
+took 82 s for the message model. In the same session ``model/run.sh variants``
+ran the 20 broken variants below, and each failed with the check named for
+it, in 4 min 49 s together. The message model spends
 about half of its time proving the liveness property after the search. A
 single run of the message model with two resets in a run (``RESETS`` set to
 2, so a link and a channel reset or two channel resets in either order) found
