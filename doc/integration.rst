@@ -2,96 +2,112 @@
 pavonite-mcfe integration
 =========================
 
-``mcfe_top`` is placed in the chiplet as one hard macro. Its west edge faces
-the CXL link layer and its east edge the four DDR5 channel controllers. The
-four ``mcfe_chan`` partitions stand along the east edge, ``u_chan0`` at the
-north, and each owns the east edge over its own height. The partition is
-hardened once and placed four times inside the top. The ports and registers
-are given in *pavonite-mcfe ports and registers*, and the behaviour, clocking
-and margins in *pavonite-mcfe specification*. These notes give what the
-chiplet needs beyond them.
+``mcfe_top`` is placed in the chiplet as one hard macro of 247.968 x 321.840
+um. Its west edge faces the CXL link layer and its east edge the four DDR5
+channel controllers. The four copies of the partition ``mcfe_chan`` stand
+along the east edge, ``u_chan0`` at the north, and each owns the east edge
+over its own height. The ports, formats and registers are given in
+*pavonite-mcfe ports and registers*, and the behaviour, clocking and margins
+in *pavonite-mcfe specification*. This manual gives what the chiplet needs to
+place and connect the block. Every figure is taken from the hand-off views or
+the sign-off runs named in section Figures and their runs.
 
 Outline and pins
 ================
 
-The floorplan derives the outline from the synthesized area of the top and the
-size of the routed partition, so the outline moves with each synthesis. The
-first placement of the top, on 2026-12-24, set a die of 246.24 x 319.68 um
-with a core margin of 1.08 um on each side. The long edges are west and east.
+The die is 247.968 um wide and 321.840 um tall (1.30:1), with a core margin of
+1.08 um on each side. Pins stand on the die edge, at least two tracks apart
+and at least 2 um from the corners. Heights below count from the south edge,
+and positions on the north and south edges from the west edge.
 
-.. list-table:: Top pins
+.. list-table:: Top signal pins
    :header-rows: 1
-   :widths: 10 62 10 18
+   :widths: 9 8 47 12 24
 
    * - Edge
-     - Ports
      - Layer
+     - Ports
      - Count
+     - Span, um
    * - West
-     - ``lnk_rx_``, ``clk_link`` and ``rst_link_n`` above the middle of the
-       edge, ``lnk_tx_`` below it, on a span of about 104 um centred on the
-       middle
      - M4
-     - 1,032
+     - ``lnk_rx_`` (515), ``clk_link``, ``rst_link_n``
+     - 517
+     - 161.0 to 212.8
+   * - West
+     - M4
+     - ``lnk_tx_`` (515)
+     - 515
+     - 109.1 to 158.4
    * - East
-     - ``chN_``, ``clk_chN`` and ``rst_chN_n`` within the height of
-       ``u_chanN``, 1 um in from its ends
      - M4
-     - 569 for each channel
+     - For each channel N: ``chN_rd_`` (265), ``rst_chN_n``, ``chN_req_``
+       (43), ``clk_chN``, ``chN_wd_`` (259), from south to north within the
+       height of ``u_chanN``
+     - 569 each, 2,276
+     - channel 0: 245.1 to 308.9; 1: 167.3 to 231.2; 2: 89.6 to 153.4;
+       3: 11.8 to 75.7
    * - North
-     - ``ring_in_``, ``clk_ring``, ``rst_ring_n``, ``scan_en`` and
-       ``scan_in``, from 2 um to the middle of the edge
      - M5
+     - ``ring_in_`` (50), ``clk_ring``, ``rst_ring_n``, ``scan_en``,
+       ``scan_in[19:0]``
      - 73
+     - 2.0 to 124.0
    * - South
-     - ``ring_out_`` and ``scan_out``, on the same span
      - M5
+     - ``ring_out_`` (50), ``scan_out[19:0]``
      - 70
+     - 17.2 to 124.0
 
-Pins stand at least two tracks apart and at least 2 um from the corners. The
-top routes signals on M2 to M7 and clocks on M4 to M7. The abstract that the
-flow writes blocks each layer in use over the whole outline, except at the
-pins, so the chiplet can route over the block on M8 and M9 only.
+The top routes signals on M2 to M7 and clocks on M4 to M7. Its LEF abstract
+blocks every layer that it uses over the whole outline, except at the pins,
+so the chiplet routes over the block on M8 and M9 only. The supply pins are
+given under Power.
 
-.. list-table:: Partition abstract
+The partition is hardened once and placed four times, unmirrored, in the top.
+The chiplet does not place it, but its abstract is part of the hand-off.
+
+.. list-table:: Partition signal pins (128.250 x 65.880 um, M1 to M5)
    :header-rows: 1
-   :widths: 10 62 10 18
+   :widths: 9 8 55 12 16
 
    * - Edge
-     - Ports
      - Layer
+     - Ports, south to north or west to east
      - Count
+     - Span, um
    * - West
-     - ``wb_`` to the north, ``dq_`` and ``cr_`` in the middle, ``rb_`` to
-       the south
      - M4
+     - ``rb_`` (291), ``cr_`` (33), ``dq_`` (60), ``wb_`` (263)
      - 647
+     - 1.5 to 64.5
    * - East
-     - ``mc_wd_`` to the north, ``mc_req_``, ``clk_ch`` and ``rst_ch_n`` in
-       the middle, ``mc_rd_`` to the south
      - M4
+     - ``mc_rd_`` (265), ``clk_ch``, ``rst_ch_n``, ``mc_req_`` (43),
+       ``mc_wd_`` (259)
      - 569
+     - 1.5 to 64.6
    * - North
-     - ``ring_in_``, ``clk_ring``, ``rst_ring_n``, ``scan_en``, ``scan_in``
      - M5
+     - ``ring_in_`` (50), ``clk_ring``, ``rst_ring_n``, ``scan_en``,
+       ``scan_in[3:0]``
      - 57
+     - 12.8 to 38.5
    * - South
-     - ``ring_out_``, ``scan_out``
      - M5
+     - ``ring_out_`` (50), ``scan_out[3:0]``
      - 54
-
-The routed partition measures 128.25 x 65.88 um and uses M1 to M5, with its
-supply pins on M5.
+     - 12.8 to 18.5
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 18 10 16 28
+   :widths: 16 11 16 12 15 30
 
-   * - Clock
-     - Enters
+   * - Clock port
+     - Edge
      - Source
      - Period in func
      - Uncertainty, setup and hold
@@ -102,9 +118,9 @@ Clocks
      - 0.941 ns
      - 28 ps, 8 ps
      - The west column, the link side of the four crossing units and the
-       link pins of 36 macros
+       link pins of the 36 macros
    * - ``clk_ch0`` to ``clk_ch3``
-     - East, over its partition
+     - East
      - PHY of controller N
      - 1.176 ns
      - 35 ps, 8 ps
@@ -117,162 +133,89 @@ Clocks
      - 35 ps, 8 ps
      - The ring nodes of the top and of the four partitions
 
-The six clocks are asynchronous to each other in func. The crossings between
-them all lie inside the block, behind its synchronizers, so the chiplet needs
-no phase or frequency relation between the clocks, only that each keeps to its
-period. The uncertainty in the table
-is all that the constraints allow for the jitter of a delivered clock. Each
-clock port is assumed to be driven by a ``BUFx4_ASAP7_75t_R``, as every other
-input is.
+The six clocks are asynchronous to each other in func. Every crossing between
+them lies inside the block behind its synchronizers, so the chiplet needs no
+phase or frequency relation between them, only that each keeps to its period.
+The uncertainty is all that the constraints allow for the jitter of a
+delivered clock. Each clock port is assumed to be driven as strongly as a
+``BUFx4_ASAP7_75t_R``.
+
+Insertion delay
+---------------
+
+The timing views give each clock port a clock-tree path from the port to the
+block's registers. The table gives its earliest and latest arrival for an
+input slew of 20 ps, read from the views' tables. A slower edge adds about
+27 ps at SS at the tables' last point of about 317 ps.
+
+.. list-table:: Insertion delay in the top's views, earliest and latest, ps
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock port
+     - SS
+     - TT
+     - FF
+   * - ``clk_link``
+     - 236.5 to 294.4
+     - 177.1 to 220.2
+     - 140.7 to 179.9
+   * - ``clk_ch0``
+     - 238.8 to 296.7
+     - 180.7 to 218.0
+     - 146.1 to 176.4
+   * - ``clk_ch1``
+     - 232.8 to 292.1
+     - 177.3 to 214.5
+     - 143.2 to 173.4
+   * - ``clk_ch2``
+     - 232.8 to 285.0
+     - 177.3 to 211.1
+     - 143.6 to 172.2
+   * - ``clk_ch3``
+     - 237.4 to 295.9
+     - 182.0 to 217.4
+     - 147.0 to 175.8
+   * - ``clk_ring``
+     - 192.7 to 225.2
+     - 151.1 to 175.6
+     - 127.2 to 146.6
+
+The project's clock check reads the same trees on the flat layout, with the
+5% late derate and the port's driving cell. At SS it gives an insertion of
+330.4 ps and a skew of 46.4 ps for ``clk_link``, 290.0 to 311.9 ps within the
+top for the channel clocks and up to 322.6 ps through the partitions, with at
+most 51.4 ps of skew across the hierarchy. The specification's limits are 350
+ps within a level, 600 ps for clocks that cross into the partitions, 80 ps of
+skew within a level and 100 ps across the hierarchy.
 
 Port delays count from the mean arrival of the clock at the block's
-registers, not from the clock port. The chiplet must therefore add the block's
-insertion delay when it times a path to or from a port. The specification
-limits insertion to 350 ps for ``clk_link`` and to 600 ps for ``clk_chN`` and
-``clk_ring``, which reach into the partitions, and skew to 80 ps per domain
-within a level and 100 ps across the hierarchy. In the routed partition,
-``clk_ch`` reaches its registers between 189.0 and 244.2 ps at SS, and
-``clk_ring`` at 94.3 ps. The top's trees have been built only once, as a
-trial on placement estimates, so the insertion seen from the top's ports is
-not yet known.
+registers, not from the clock port. A chiplet timer that reads the Liberty
+views gets the insertion with the arcs. One that takes the budgets below must
+add the latest insertion of the port's clock to each path to or from the port.
 
-In shift, the tester's 100 MHz clock (rising at 0 and falling at 5 ns) must
-reach all six clock ports, with ``scan_en`` held at 1. The six clocks are then
-timed as one waveform, without clock groups, so that each chain crossing
-between domains is a timed hold path. The constraints give the six ports no
-skew against each other, so the chiplet must deliver them from one source with
-matched delay. How much skew between the ports the chain crossings can take
-has not been measured.
+Skew between clock ports
+------------------------
 
-Resets
-======
+In func the clocks are asynchronous, and skew between their ports changes no
+timed path. In shift all six ports carry the one tester clock, and every path
+between two clocks is timed as one waveform: the scan chains' lockup latches
+and the functional paths between the domains. Skew that the chiplet adds
+between two clock ports comes off the slack of these paths: off the hold
+slack when the capturing clock's port is late, and off the setup slack when
+it is early. The hold-buffer report of the top lists both for every pair of
+clocks at the slow and the fast corner. The least hold slack between two
+clocks in shift is 21.4 ps, from ``clk_ring`` to ``clk_ch0`` at FF, and the
+least setup slack 4.3 ns, so the chiplet may let the six clock ports arrive
+up to 21 ps apart in shift. Most pairs have far more room: the paths between
+two channel clocks pass only through lockup latches and hold about 5 ns.
 
-.. list-table::
+Port budgets
+============
+
+.. list-table:: Delay outside the block, at SS with 5% OCV
    :header-rows: 1
-   :widths: 16 10 74
-
-   * - Pin
-     - Enters
-     - Clears
-   * - ``rst_link_n``
-     - West
-     - The link domain and the link half of each crossing unit. The
-       partitions are flushed, not reset.
-   * - ``rst_chN_n``
-     - East
-     - Partition N and both halves of its crossing unit. The same signal
-       must reset controller N.
-   * - ``rst_ring_n``
-     - North
-     - The ring transport of all nodes. Configuration registers keep their
-       values.
-
-Each reset pin is active low and may be asserted and released at any time,
-because each level synchronizes it by two stages in every clock that it
-reaches. Every reset must stay low for at least the minimum length given in
-*pavonite-mcfe specification*, section Minimum reset length, whether it is
-asserted alone or with others. ``rst_chN_n`` must be shared with controller N,
-because a channel reset drops a transfer cut on the east port at both ends.
-When the ports go quiet and when they take their first transfer after a reset
-is given in *pavonite-mcfe ports and registers*, section Resets at the ports.
-
-Power
-=====
-
-The block has one supply pair, ``VDD`` and ``VSS``, and no power domains. Its
-supply pins are the top's M7 straps, which run north to south over the whole
-outline, 0.544 um wide at a pitch of 21.6 um. The chiplet's grid must land on
-these straps. Below them, M6 straps over the whole die, M5 straps in the top's
-cell areas and over its macros, and the partitions' M5 supply pins carry the
-supply down to the M1 and M2 rails. The widths and pitches of the layers are
-given in *pavonite-mcfe specification*, section Power grid.
-
-The specification's limit on static IR drop is 3% per rail. The drops of the
-two levels add, so the limit is shared out between them. The top's share
-counts from its M7 pins and the partition's from its M5 pins. The drop in the
-chiplet's grid above the M7 pins is not part of this budget.
-
-.. list-table:: IR drop
-   :header-rows: 1
-   :widths: 16 12 16 56
-
-   * - Level
-     - Share
-     - At 0.63 V
-     - Result
-   * - Top
-     - 2%
-     - 12.6 mV
-     - Not analysed. An estimate for an earlier grid gave 5.8 mV.
-   * - Partition
-     - 1%
-     - 6.3 mV
-     - 1.59 mV (0.23%), sign-off of the routed partition, 2026-12-23
-
-.. list-table:: Supply load
-   :header-rows: 1
-   :widths: 36 16 48
-
-   * - Part
-     - Power
-     - Source
-   * - Each partition
-     - 4.29 mW
-     - Sign-off of the routed partition, 2026-12-23
-   * - 32 regfiles and 4 SRAMs
-     - 76 mW
-     - The specification's full-load figures, 2.0 mW a regfile and 3.0 mW
-       an SRAM
-   * - Top standard cells
-     - 30 mW
-     - Assumed for the IR estimate, not measured
-
-Scan
-====
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 14 52
-
-   * - Ports
-     - Owner
-     - Chains
-   * - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - Top
-     - Four chains, 21,366 scan flops and 14 lockup latches in the first
-       placement
-   * - ``scan_in[4N+7:4N+4]``, ``scan_out[4N+7:4N+4]``
-     - ``u_chanN``
-     - Four chains, 7,194 scan flops in each partition, about 1,800 a chain
-
-The top passes each partition chain from its ports to the partition's pins.
-Each chain takes the flops of one clock domain after another, with a lockup
-latch wherever it changes clock. Chain 3 of each level ends in
-the ring node's flops, so ``scan_out[3]`` and ``scan_out[4N+7]`` are launched
-by ``clk_ring``. Synchronizer stages are plain flops outside the chains, 258
-in the top and 12 in each partition. At 100 MHz one load of the top's chains
-takes about 53 us if their flops are shared evenly.
-
-The chains are stitched after a first placement, and the RTL ties
-``scan_out`` to 0, so only the netlists carry them. ``scan_en`` reaches the
-scan flops through a buffer tree, and the test enable of each clock gate. It
-must be held at 0 in functional operation, because func takes it as a
-constant. Only the two modes func and shift are constrained.
-
-Constraints
-===========
-
-Each level has one constraint file for both modes, ``constraints/mcfe_top.sdc``
-and ``constraints/mcfe_chan.sdc``. The mode is taken from ``SIGNOFF_MODE`` in
-the environment, and is func when it is not set. Times are in ps and
-capacitance in fF. The file sources the sign-off command's SDC procedures for
-``at_mean_arrival``, which sets each port delay against the mean clock arrival
-once the tree is built. A timing session that reads the file must have the
-sign-off command installed.
-
-.. list-table:: Top port budgets, delay outside the block
-   :header-rows: 1
-   :widths: 18 42 16 24
+   :widths: 18 40 16 26
 
    * - Ports
      - func
@@ -290,174 +233,324 @@ sign-off command installed.
      - 4 ns on ``clk_ring``
      - 4 ns
      - 6 ns
-   * - ``scan_``
-     - 4 ns on ``clk_ring``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 4 ns on ``clk_ring``, and at most 10 ns from or to any register
      - 4 ns
      - 6 ns
    * - ``rst_``
-     - 0 on its clock, asynchronous
+     - 0 on its own clock, at most 0.941 ns to every synchronizer
      - 4 ns
-     - 941 ps to the synchronizers
+     - 0.941 ns
 
-The chiplet must keep the following:
+The budgets assume the following of the chiplet:
 
-- Each input, clocks and resets included, is driven at least as strongly as
-  a ``BUFx4_ASAP7_75t_R``.
-- Each output drives at most 5 fF. The flow limits the slew at the output
-  ports to 100 ps.
-- Delays outside the block stay within the budgets above, counted from the
+- Each input, clocks and resets included, is driven at least as strongly as a
+  ``BUFx4_ASAP7_75t_R``.
+- Each output drives at most 5 fF.
+- The delay outside the block stays within the budget above, counted from the
   block's mean clock arrival, at SS with 5% OCV.
-- Minimum input and output delays are 0 at all ports. Hold margin that a
-  boundary path needs beyond that must be made on the chiplet's side.
-- ``scan_en`` is 0 in func, and all six clock ports carry the one shift
-  clock in shift.
+- Minimum input and output delays are 0 at every port. The block meets hold
+  with 8 ps of uncertainty at 0 ps. Hold margin that a boundary path needs
+  beyond that must be made on the chiplet's side. The least hold slack at a
+  port is 9.3 ps, on ``lnk_rx_data`` at FF.
+- ``scan_en`` is 0 in func, and all six clock ports carry the one shift clock
+  in shift.
 
-Besides the case analysis on ``scan_en``, two exceptions reach the ports in
-func. Each reset pin is bounded by one link period to its synchronizers, and
-the scan ports by 10 ns, because scan data and the enable change only with the
-tester clock. The other exceptions lie inside the block, on the crossings
-between clocks and on the lockup latches, and each carries its reason in the
-constraint file.
+Resets
+======
 
-Flow control
-============
+Each reset pin is active low and may be asserted and released at any time,
+because each level synchronizes it by two stages in every clock that it
+reaches, and every flop has a synchronous reset or none. Every reset must stay
+low for at least 40 ns, four ring clocks, whether it is asserted alone or with
+others. The length lets the ring side of each register node see a link or
+channel reset while the target's synchronized reset is still high, and it
+gives every crossing unit's two halves at least 34 edges of their clocks in
+reset together. The derivation is given in *pavonite-mcfe specification*,
+section Minimum reset length.
 
-The block relies on the host and the controllers for the rules below. The
-handshakes and formats are given in *pavonite-mcfe ports and registers*,
-sections Handshakes, Link port, Controller ports and Register ring.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 15 62
 
-The host on the link port:
+   * - Pin
+     - Edge
+     - Minimum length
+     - Clears
+   * - ``rst_link_n``
+     - West
+     - 40 ns
+     - The link domain: receiver, route, packer, the link half of each
+       crossing unit and the bias table, which is cleared over 256 link
+       clocks after the reset ends. The partitions are flushed, not reset:
+       unissued entries are discarded, a write burst in progress finishes and
+       the data of issued reads is dropped when it returns.
+   * - ``rst_chN_n``
+     - East
+     - 40 ns
+     - Partition N and both halves of its crossing unit. Its queued requests
+       and buffered data are discarded, their credits return once and no
+       response is sent for them. The same signal must reset controller N,
+       because a transfer cut on the east port is dropped at both ends.
+   * - ``rst_ring_n``
+     - North
+     - 40 ns
+     - The ring transport of every node. Configuration registers keep their
+       values.
 
-- sends a request header only with one of its 48 request credits, which all
-  channels share, and holds no credit after a link reset until the first
-  response flit returns all 48,
-- sends at most 7 further request headers between a write header and the last
-  data slot of that write's line (the header limit of the flit format),
-- keeps valid and the beat unchanged until the transfer, with ``lnk_rx_sof``
-  on the first beat of each flit,
-- takes all four beats of a response flit, stalling any of them with
-  ``lnk_tx_ready`` if it must, and discards a response flit cut by a link
-  reset.
+While a domain is in reset, every port that it drives holds valid and ready
+low. When the ports go quiet and when they take their first transfer after a
+reset is given in *pavonite-mcfe ports and registers*, section Resets at the
+ports. The testbench runs that apply each reset alone, together, at its
+minimum length and in each cycle of a transfer between clocks are listed in
+the testbench's README.
 
-Each controller:
+Scan
+====
 
-- is reset by ``rst_chN_n``,
-- keeps requests to one line in the order received, on which the data of a
-  read after a write depends,
-- accepts a write's first data beat in the same cycle as its descriptor, and
-  takes write data in descriptor order,
-- returns the two beats of a read as consecutive transfers, beat 0 first,
-  with the descriptor's slot on ``chN_rd_tag``, and holds a beat while
-  ``chN_rd_ready`` is low,
-- returns data only for slots that it was given. Any other beat is dropped
-  and counted in ``DROPPED_READS`` as a controller fault.
+The block has 20 scan chains. Chains 0 to 3 belong to the top, and chains 4N+4
+to 4N+7 to ``u_chanN``, whose four chains the top passes from its ports to the
+partition's pins. In shift, ``scan_en`` is 1 and every clock port carries the
+tester's 100 MHz clock, rising at 0 and falling at 5 ns, from one source with
+matched delay (see Skew between clock ports). ``scan_en`` must be 0 in func,
+which takes it as a constant. It reaches the scan flops through a buffer tree,
+and the test enable of each clock gate.
 
-The ring master keeps one request outstanding, and sends nothing after a ring
-reset before the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises.
-The ring has no bound on response time.
+.. list-table:: Chains of the routed layout
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Clock domains in chain order
+   * - 0
+     - 5,613
+     - 4
+     - ``clk_link``, ``clk_ch0``, ``clk_ch1``, ``clk_ch2``, ``clk_ch3``
+   * - 1
+     - 5,613
+     - 4
+     - ``clk_link``, ``clk_ch0``, ``clk_ch1``, ``clk_ch2``, ``clk_ch3``
+   * - 2
+     - 5,612
+     - 3
+     - ``clk_link``, ``clk_ch0``, ``clk_ch2``, ``clk_ch3``
+   * - 3
+     - 5,613
+     - 5
+     - ``clk_link``, ``clk_ch0`` to ``clk_ch3``, ``clk_ring``
+   * - 4N+4, 4N+5
+     - 1,799
+     - 0
+     - ``clk_chN`` (inside ``u_chanN``)
+   * - 4N+6
+     - 1,797
+     - 0
+     - ``clk_chN``
+   * - 4N+7
+     - 1,799
+     - 1
+     - ``clk_chN``, then ``clk_ring``
+
+A lockup latch stands wherever a chain changes clock, so every chain crossing
+between domains has half a tester cycle of hold margin beyond the skew of the
+two trees. ``scan_out[3]`` and ``scan_out[4N+7]`` are launched by
+``clk_ring``, ``scan_out[0]`` to ``scan_out[2]`` by ``clk_ch3`` and the other
+partition outputs by ``clk_chN``. Every chain inverts its data
+except chain 2, which holds an even number of inverting scan flops. One load of
+the longest chain takes 5,613 shift clocks, 56.1 us at 100 MHz.
+
+Synchronizer stages are plain flops outside the chains. The chains are
+stitched after the first placement, and the RTL ties ``scan_out`` to 0, so
+only the netlists carry them. Only the two modes func and shift are
+constrained. A capture mode and test patterns are not part of the hand-off.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no power domains. Its
+supply pins are the top's M7 straps, which run from south to north over the
+whole height (1.071 to 320.769 um).
+
+.. list-table:: Supply pins
+   :header-rows: 1
+   :widths: 12 10 14 20 44
+
+   * - Net
+     - Layer
+     - Straps
+     - Width, pitch
+     - First and last strap, x of the left edge
+   * - ``VDD``
+     - M7
+     - 23
+     - 0.544 um, 10.8 um
+     - 5.480 and 243.080 um
+   * - ``VSS``
+     - M7
+     - 23
+     - 0.544 um, 10.8 um
+     - 4.808 and 242.408 um
+
+The chiplet's grid must land on every strap. Below them, M6 straps over the
+whole die, M5 straps in the top's cell areas and over its macros, and the
+partitions' M5 supply pins carry the supply to the M1 and M2 rails. The layers'
+widths and pitches are given in *pavonite-mcfe specification*, section Power
+grid.
+
+The specification's limit on static IR drop is 3% of the supply per rail. The
+drops of the two levels add, so the limit is shared out as 2% to the top,
+counted from its M7 pins, and 1% to the partition, counted from its M5 pins.
+The sign-off feeds each level over the whole length of its supply pins. The
+drop in the chiplet's grid down to the M7 straps, and along a strap between
+the points where the chiplet feeds it, is outside this budget and is the
+chiplet's own share.
+
+.. list-table:: Static IR drop, worst rail, at 0.63 V
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Level
+     - Share
+     - Sustained workload
+     - All-read
+     - All-write
+   * - Top
+     - 2%
+     - 1.40%
+     - 1.41%
+     - 1.41%
+   * - Partition
+     - 1%
+     - 0.26%
+     - 0.26%
+     - 0.26%
+   * - Sum
+     - 3%
+     - 1.66%
+     - 1.67%
+     - 1.67%
+
+Of the specification's 3%, the block uses at most 1.67% at full load, so
+1.33% of the supply is left unused within the block's own budget.
+
+.. list-table:: Power at TT, from the testbench's activity
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Sustained workload
+     - All-read
+     - All-write
+   * - Top, with four partitions
+     - 306.0 mW
+     - 303.0 mW
+     - 311.4 mW
+   * - One partition
+     - 4.34 mW
+     - 7.20 mW
+     - 6.81 mW
+
+The top's figures include 76 mW for the 32 regfiles and 4 SRAMs at the
+specification's full-load figures of 2.0 mW a regfile and 3.0 mW an SRAM.
+A partition's full load is channel 0's share of a stream that it takes alone.
 
 Hand-off views
 ==============
 
-``make handoff`` gathers the views of both levels in ``build/handoff/LEVEL``,
-where ``LEVEL`` is ``mcfe_chan`` or ``mcfe_top``. It builds what is missing
-first, so from a clean checkout it routes both levels.
+``make handoff`` builds the views of both levels in ``build/handoff/LEVEL``,
+where ``LEVEL`` is ``mcfe_chan`` or ``mcfe_top``, from the routed database of
+each level and nothing else. It builds what is missing first, so from a clean
+checkout it routes both levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 40
+   :widths: 18 30 52
 
    * - View
      - File
-     - Notes
+     - Models
    * - GDS
      - ``LEVEL.gds``
-     - The top's GDS takes in the partition's
+     - The layout. The top's GDS takes in the partition's. The two memory
+       macros are empty cells (see Memory models)
    * - LEF abstract
      - ``LEVEL.lef``
-     - From the routed database
+     - Outline, pins and supply pins. Every layer in use is blocked over the
+       whole outline except at the pins
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - One corner a session, in func, from ``constraints/LEVEL_views.sdc``
+     - Port-to-register and register-to-port arcs, setup and hold at the
+       inputs and the clock-tree paths of the clock ports, in func. Each
+       corner is written in a session that holds only that corner, from
+       ``constraints/LEVEL_views.sdc``, which sets no driving cell, so no arc
+       carries a driver's delay
    * - Netlist
      - ``LEVEL.v``
-     - The routed netlist without taps and fill
+     - The routed netlist with the scan chains, without taps and fill. The
+       top's instantiates ``mcfe_chan`` as a cell
    * - SPEF
      - ``LEVEL.spef``
-     - Extracted from the routed database. The sign-off run extracts each
-       corner again (``build/signoff/LEVEL/parasitics``)
-   * - SDC, func and shift
+     - Parasitics of the routed layout, extracted with the kit's rules and
+       its via resistances as the sign-off extracts them. The kit has one set
+       of rules, which the slow, typical and fast corners all read
+   * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - Written from ``constraints/LEVEL.sdc`` on the routed database, with
-       propagated clocks and the port budgets counted from the tree's mean
-       arrival
+     - The constraints of each mode as written from ``constraints/LEVEL.sdc``
+       on the routed database, with propagated clocks and the port budgets
+       counted from the tree's mean arrival
    * - Hold-buffer report
      - ``LEVEL_hold_buffers.rst``
      - Area of the cells that hold repair added, by net class, against the
-       level's cap
+       level's cap; the worst setup and hold slack of each mode at SS and FF,
+       each in a session of its own on the netlist and SPEF above; and, in
+       shift, the slack of the paths between each pair of clocks
 
-The partition abstracts are the partition's LEF, its three Liberty views and
-its GDS. Its timing views are written without input drivers, because the
-model would otherwise add the driver's delay to each arc and read hold at the
-top as better than it is.
+The partition's abstracts, as the top reads them, are its LEF, its three
+Liberty views and its GDS. The top's Liberty views model the whole block,
+partitions included, and are what the chiplet's timer reads.
 
-The top's netlists instantiate ``mcfe_chan`` as a cell, so a simulation of a
-top netlist also needs the partition's netlist. Both
-memory macros need the project's behavioural models in ``rtl/macros``,
-because the kit's regfile model has other ports, and the clock gate needs the
-kit's model of ``ICGx1_ASAP7_75t_R``. The kit has no layout for
-``fakeram_256x64`` or ``fakeregfile_64x64``, so these two cells are empty in
-the top's GDS, which the merge allows for them, and must be filled with the
-layouts of the real memories. Paths through these macros rest on their
-typical-only models with a 10% derate, and their figures are estimates.
+A simulation of a top netlist also needs the partition's netlist, the
+project's memory models in ``rtl/macros`` and the kit's cell models, with its
+model of ``ICGx1_ASAP7_75t_R`` for the clock gates.
 
-The hold-buffer report counts the cells that hold repair adds, with their area
-and their share of the level's standard-cell area, against a cap of 10% at the
-top and 8% in the partition. Each cell is counted by the pin that its chain of
-hold cells ends in: a macro input, a port path, a clock crossing, a scan input
-or other logic.
+Memory models
+=============
 
-State of the hand-off
-=====================
+The bias table uses the kit's ``fakeram_256x64`` and the write and read
+buffers the kit's ``fakeregfile_64x64``. Both have only a typical timing
+view, with no layout, and the kit's regfile model has other ports than its
+LEF, so the project writes the behavioural models in ``rtl/macros``. Every
+timing figure of a path into or out of a macro rests on the typical view with
+a 10% derate at every corner, and is an estimate. This holds for the top's
+worst setup path (the bias SRAM into ``u_route``), for its hold at the macro
+inputs, for the top's Liberty views and for the power and IR figures, which
+take the specification's 2.0 and 3.0 mW a macro. The two macros are empty
+cells in the top's GDS and must be filled with the layouts of the real
+memories, whose views must then replace the kit's before timing is signed
+off again.
 
-Both levels are routed to GDS from the frozen RTL (commit 3876654), and
-``make handoff`` writes every view in the table above. Neither level is
-signed off as a whole: the partition gives SIGNOFF PASS, and the top's last
-whole run was open on the locked port entry alone. The figures are those of the
-sign-off runs in *Runs* (whole sign-off with fenced crossing units,
-2026-12-24). ``make handoff`` ran on this layout.
+Figures and their runs
+======================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 38 38
+Every figure above comes from one ``make signoff`` from a clean checkout of
+the release commit and the ``make handoff`` that followed it, both recorded in
+*Runs*, section Release 1.0, with these exceptions. The full-load power and IR
+figures come from ``make power-loads``' configurations run by hand on the
+layouts of commit 0823b94, which the release rebuilds unchanged (see *Runs*).
 
-   * - Item
-     - ``mcfe_chan``
-     - ``mcfe_top``
-   * - Sign-off verdict
-     - PASS
-     - OPEN only on the locked port entry ``ch?_*``, which matches no port
-   * - Synthesized cells
-     - 27,676
-     - 53,307, with four partitions 163,946 in all
-   * - Die
-     - 128.250 x 65.880 um
-     - 247.968 x 321.840 um
-   * - Setup at SS, hold at FF
-     - +54.7 ps, +9.7 ps
-     - +29.3 ps, +3.7 ps; flat across the hierarchy +12.6 ps and +1.9 ps
-   * - Hold buffers
-     - 3.22% of the cell area (cap 8%)
-     - 3.76% of the cell area (cap 10%)
-   * - IR drop
-     - 0.19% (share 1%)
-     - 1.40% (share 2%), with the top's M7 straps as the supply
-   * - Power, workload at TT
-     - 4.29 mW
-     - 305.3 mW, 274.4 mW of it in macros
+What was not run
+================
 
-The top's channel clocks reach its own registers at 289.0 to 303.1 ps at SS
-and the partitions' registers at up to 336.8 ps, with at most 64.8 ps of skew
-across the hierarchy. The hold of the link input ports at FF is thin (+3.7 ps in
-sign-off), so the chiplet's minimum input delay on ``lnk_rx_`` must not fall
-below the 0 ps that the constraints assume.
+- Timing with the real memories' views. Every path through a macro is an
+  estimate, as given under Memory models.
+- A capture mode and test patterns, and any analysis of stuck-at or transition
+  coverage. Only shift is constrained and simulated.
+- Dynamic IR drop, electromigration and crosstalk. IR drop is static, at the
+  testbench's activity.
+- The drop in the chiplet's grid and its bumps, which the chiplet owns.
+- Skew between clock ports beyond the static timing in the hold-buffer report.
+  No simulation with skewed tester clocks was made.
+- LVS of the top against the real memories' layouts. The sign-off's LVS
+  passes with the macros as empty cells.
