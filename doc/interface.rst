@@ -226,8 +226,8 @@ three beats of that flit are presented with valid high in every cycle until
 each is transferred, and the host may stall any of them with ``lnk_tx_ready``.
 A read-data header is followed by its line's four data slots, as the flit
 format describes. The layout that the packer uses within that format is given
-in the specification, section Response flits. A read is committed to a flit
-only once its whole line has left the read buffer.
+in *pavonite-mcfe specification*, section Response flits. A read is committed
+to a flit only once its whole line has left the read buffer.
 
 Controller ports
 ----------------
@@ -634,8 +634,8 @@ each response. The front end does not check that tags are unique.
    * - Two writes to one line
      - Descriptors in header order, and data beats in descriptor order
    * - Requests to different lines, in one bank or not
-     - Order free, within the pick rule and the ``SCHED_CTRL`` limit of the
-       specification, section Scheduler
+     - Order free, within the pick rule and the ``SCHED_CTRL`` limit of
+       *pavonite-mcfe specification*, section Scheduler
    * - Two writes with the same write-buffer slot
      - The earlier write's second data beat is transferred before the later
        write's descriptor
@@ -679,7 +679,7 @@ sample either value, and then each point comes one edge later.
 No port accepts a transfer while the logic behind it is in reset. A handshake
 port accepts its first transfer after a reset when its ready rises, at the
 first edge at which ready is high. The minimum length of every reset is given
-in the specification.
+in *pavonite-mcfe specification*, section Minimum reset length.
 
 Link reset
 ----------

@@ -94,6 +94,6 @@ The entries, in the configuration's own syntax:
     load_ff = 5.0
 
 The first run used the project's configuration. It does not hold these entries yet, so the second
-run used a working copy of it, outside the repository, with the entries added. Both ran on the same
-placed DEF. The early run judges constraints and taps only, with ideal clocks, and leaves the rest of
-the sign-off out.
+run used an uncommitted copy of it with the entries added. Both ran on the same placed DEF. The
+early run judges constraints and taps only, with ideal clocks, and leaves the rest of the sign-off
+out.

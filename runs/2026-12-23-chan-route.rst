@@ -10,16 +10,21 @@ Clock tree
 ----------
 
 The tree uses LVT buffers with a BUFx12f root, clock wires estimated on M5, a skew bound of 40 ps
-and a slew aim of 60 ps at SS. Its builder reported::
+and a slew aim of 60 ps at SS. Its builder reported these trees (the lines are in the tools' log
+excerpts):
 
-    [INFO CTS-0901]  Latency 224.7 - 236.3 ps, skew 11.6 ps, largest slew at a register 55.1 ps, wire 16705 um
-    [INFO CTS-0901]  Latency 90.0 - 91.9 ps, skew 1.8 ps, largest slew at a register 36.0 ps, wire 197 um
+============  ==================  ========  ========================  ==========
+Clock         Latency             Skew      Largest slew at register  Wire
+============  ==================  ========  ========================  ==========
+``clk_ch``    224.7 to 236.3 ps   11.6 ps   55.1 ps                   16,705 um
+``clk_ring``  90.0 to 91.9 ps     1.8 ps    36.0 ps                   197 um
+============  ==================  ========  ========================  ==========
 
-for ``clk_ch`` and ``clk_ring``. On the final layout with port buffers, with extracted wires and
-the 5% derates, the clock pins of ``clk_ch`` (registers and the lockup latch) lie between 189.0 and
-244.2 ps at SS, 55.2 ps apart, and within 33.0 ps of each other at FF. ``clk_ring`` reaches 94.3 ps at SS with 17.8 ps between its registers. Both
-stay inside the specification's 350 ps of insertion and 80 ps of skew within a level. The scan
-enable leaves its port through a tree of three buffers.
+On the final layout with port buffers, with extracted wires and the 5% derates, the clock pins of
+``clk_ch`` (registers and the lockup latch) lie between 189.0 and 244.2 ps at SS, 55.2 ps apart, and
+within 33.0 ps of each other at FF. ``clk_ring`` reaches 94.3 ps at SS with 17.8 ps between its
+registers. Both stay inside the specification's 350 ps of insertion and 80 ps of skew within a
+level. The scan enable leaves its port through a tree of three buffers.
 
 Hold in shift
 -------------
@@ -42,14 +47,14 @@ Fill
 ----
 
 The first final stage stopped because the rows beside LVT cells found no filler of their implant
-(``DPL-0050``). The fill list now holds the RVT and the LVT fillers.
+(the line is in the tools' log excerpts). The fill list now holds the RVT and the LVT fillers.
 
 Port buffers
 ------------
 
 The first layout that reached sign-off failed its port check on 304 inputs that entered logic
-directly (see the sign-off record). The repair stage now buffers every data port and keeps the
-short nets between ports and buffers from later repairs.
+directly (*mcfe_chan sign-off, 2026-12-23*). The repair stage now buffers every data port and keeps
+the short nets between ports and buffers from later repairs.
 
 Figures
 -------

@@ -1,7 +1,7 @@
 Crossing units fenced into their bands
 ======================================
 
-The own clock-tree check of the clean sign-off of 7b2d978 failed on one figure::
+The project's clock-tree check of the clean sign-off of 7b2d978 failed on one figure::
 
     func slow clk_ch0    level        1024     323.3     352.3    29.0  over 80 ps skew or 350 ps insertion
 
@@ -21,8 +21,8 @@ south-west corner. Grouping the top's channel-clock registers by unit and place 
 
 The completion FIFO words, side arrays and slot control of every crossing unit, which are written
 in the channel's clock and read by ``mcfe_flit_tx``, had been drawn to the packer, up to 250 um from
-their band, so each channel clock spread over the whole die. The plan puts each crossing unit in its
-band.
+their band, so each channel clock spread over the whole die. *pavonite-mcfe specification*, section
+Floorplan, puts each crossing unit in its band.
 
 Fix
 ---
@@ -40,7 +40,8 @@ partition. The link-side band queue and the descriptor FIFO stay free.
 Result
 ------
 
-A build of 6376c41 with six threads, judged by the own clock-tree check at SS on extracted wires:
+A build of 6376c41 with six threads, judged by the project's clock-tree check at SS on extracted
+wires:
 
 ==============================  ==============  ==============
 Figure                          7b2d978         6376c41
@@ -48,7 +49,7 @@ Figure                          7b2d978         6376c41
 clk_ch0 at the clock tree       117-369 ps      44-285 ps
 clk_ch0 insertion, level        352.3 ps        289.0 ps
 clk_ch0 insertion, hierarchy    373.0 ps        320.1 ps
-clk_ch2 skew, hierarchy         69.0 ps        64.8 ps
+clk_ch2 skew, hierarchy         69.0 ps         64.8 ps
 clk_link insertion, level       311.2 ps        320.2 ps
 Setup at global route           -3.7 ps         +7.8 ps
 Setup, final (flow's report)    --              +27.9 ps
@@ -57,4 +58,5 @@ Hold at FF, final               --              +3.7 ps
 
 Every level and hierarchy figure of the check then passed in both modes at SS and FF. The 7b2d978
 setup at global route is from the rebuild of 412b011 on this machine, whose flow is that of 7b2d978.
-The whole sign-off of this layout is recorded in runs/2026-12-24-fenced-signoff.rst.
+The whole sign-off of this layout is recorded in *Whole sign-off with fenced crossing units,
+2026-12-24*.

@@ -1,5 +1,5 @@
 mcfe_chan rebuild and sign-off, 2026-12-24
-===========================================
+==========================================
 
 The partition was built again through routing and its views (``make route-mcfe_chan
 views-mcfe_chan``) once the two-stage reset synchronizers had been committed (cafc876), with the

@@ -36,7 +36,7 @@ links joined flops on one leaf buffer. Every other link was a shift-mode hold pa
 that lie up to 48 ps apart. The clock tree stage now keeps the two ends of each run of directly linked
 flops and orders the rest by leaf net. The route report's bound also kept the sign-off command from
 running, so ``signoff-LEVEL`` now needs only the layout and the stage reports' bounds are judged
-among the own checks.
+among the project's checks.
 
 Third invocation (9c97283)
 --------------------------
@@ -45,7 +45,7 @@ With the ordering 19,591 of 22,232 top links share a leaf, and the partition 6,3
 hold buffers fell to 3.35% and the partition's from 4.39% to 3.22%. The partition was built again
 from its clock tree and its sign-off ended OPEN on the mutants alone. The top's sign-off ended in
 FAIL on the locked port entry ``ch?_*`` only, with the mutants and the partition's OPEN level open.
-Two own checks failed. The scan shift check stopped in the partition::
+Two of the project's checks failed. The scan shift check stopped in the partition::
 
     FAIL scan shift: mcfe_chan: chain from scan_in[0] stops at net _02789_ after 447 flops
 
@@ -68,8 +68,8 @@ margin of 15 ps in place of 10.
 Fourth invocation (7b2d978)
 ---------------------------
 
-The top was built again from its floorplan, signed off, and the own checks and the hand-off run.
-The sign-off command read::
+The top was built again from its floorplan and signed off, and the project's checks and the
+hand-off were run. The sign-off command read::
 
     PASS  slack        36 of 36 items passed
     PASS  ir           2 of 2 items passed
@@ -83,7 +83,7 @@ The sign-off command read::
             fail mcfe_chan: build/signoff/mcfe_chan/report.json says OPEN [open: listed at the block's level]
     SIGNOFF FAIL mcfe_top (not signed off): 26 passed; failed: sdc; open: mutants, levels
 
-Of the own checks, six passed and one failed::
+Of the project's checks, six passed and one failed::
 
     func slow clk_ch0    level        1024     323.3     352.3    29.0  over 80 ps skew or 350 ps insertion
     func slow clk_ch0    hierarchy    8093     323.3     373.0    49.7  pass

@@ -15,9 +15,11 @@ the 6376c41 flow, unchanged, without ``--record``, with the partition's run of t
     SIGNOFF PASS mcfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Nothing failed, so no class needed a fix on this layout. Its figures are those of the earlier run
-(runs/2026-12-24-fenced-signoff.rst): setup +29.3 ps at SS on ``ch3_rd_tag`` into ``u_chan3``, hold
-+3.7 ps at FF on ``lnk_rx_data`` into ``u_flit_rx``, IR drop 1.40%, 305.3 mW on the workload at TT,
-die 79,806 um2 against the goal of 79,807 um2, mutants 26 of 30 and 17 of 20 in control. The run took
-2 hours 14 minutes beside a layout build and the bench work, against about 110 minutes alone.
+(*Whole sign-off with fenced crossing units, 2026-12-24*): setup +29.3 ps at SS on ``ch3_rd_tag``
+into ``u_chan3``, hold +3.7 ps at FF on ``lnk_rx_data`` into ``u_flit_rx``, IR drop 1.40%, 305.3 mW
+on the workload at TT, die 79,806 um2 against the goal of 79,807 um2, mutants 26 of 30 and 17 of 20
+in control. The run took 2 hours 14 minutes beside a layout build and the bench work, against about
+110 minutes alone.
 
-The thin hold at the link inputs was taken up next (runs/2026-12-24-hold-eco.rst).
+The thin hold at the link inputs was taken up next (*Link input hold and the ECO stage,
+2026-12-24*).

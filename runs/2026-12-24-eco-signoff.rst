@@ -43,8 +43,8 @@ the sign-off's size check counts 53,449 cells (53,307 before). Mutants in these 
 Power and IR at full load (``make power-loads``'s four configurations, run by hand with the bench of
 52db3bf on these layouts): the partition read 7.20 mW with IR 0.26% in the all-read run and 6.81 mW
 with IR 0.26% in the all-write run, each over the window in which channel 0 alone takes the traffic.
-The top's two runs were still in their activity simulation when the session ended, so the top's
-full-load power and IR were not measured.
+The top's two runs had not finished their activity simulation when this record was written, so the
+top's full-load power and IR were not measured.
 
 ==============================  ==================  ==================  ==================
 Figure                          mcfe_chan, before   mcfe_chan, 8a0913c  mcfe_top, before
@@ -63,9 +63,9 @@ Placed cells                    34,401              34,937              92,518 /
 ==============================  ==================  ==================  ==================
 
 The worst setup path of the top is now the bias SRAM's read data into ``u_route.rg_rdata`` (+55.9
-ps); the controller ports, the worst before, gained with the register that port budgets count from.
+ps). The controller ports, the worst before, gained with the register that port budgets count from.
 The worst hold path of the top is ``lnk_rx_data[110]`` into ``u_flit_rx.skid_data[110]``, +9.3 ps at
-FF, where the flow's ECO aimed for 10 ps; the sign-off picks the reference register at FF alone.
+FF, where the flow's ECO aimed for 10 ps. The sign-off picks the reference register at FF alone.
 
 Flat timing (own check, both netlists with their SPEF, one corner a session) gives the worst hold
 path of each level at FF. Inside a partition copy it is
@@ -75,7 +75,8 @@ inside a block did not appear here. In the top it is ``lnk_rx_data[110]`` into
 ``u_flit_rx.skid_data[110]``, +10.5 ps. Flat setup at SS is +60.5 ps.
 
 The sign-off runs used the bench of 8a0913c. The sharper bench of 52db3bf was judged by its own runs
-of the bench, coverage and mutants (runs/2026-12-25-mutants.rst), not by a whole sign-off.
+of the bench, coverage and mutants (*Mutant survivors and full-load windows, 2026-12-25*), not by
+a whole sign-off.
 
 The make rule of the ECO stage has a flaw that was seen and left: when the stage copies an
 unchanged database, the copy keeps the routed database's date, so make takes the ECO for stale and

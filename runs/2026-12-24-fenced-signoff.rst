@@ -28,8 +28,8 @@ same layout, beside ``make signoff-checks``. It read::
     PASS  levels       1 of 1 items passed
     SIGNOFF OPEN mcfe_top (not signed off): 28 passed; open: sdc
 
-The own checks read ``signoff checks: 7 run, failed: none``. The open item is the locked port entry
-``ch?_*``, which the sign-off command does not match to the controller ports (listed in
+The project's checks read ``signoff checks: 7 run, failed: none``. The open item is the locked port
+entry ``ch?_*``, which the sign-off command does not match to the controller ports (listed in
 ``signoff/pending``).
 
 ===============================  ===================  ==================  ==================

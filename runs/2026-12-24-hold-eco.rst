@@ -29,7 +29,7 @@ Fix, in 5ace99a: once the tree is built, a session loads its placement estimate,
 extracted SPEF before it reads the constraints, and the scenes that the shift mode adds get the same
 wires. A trial that also read the constraints again after the global routes' estimate gave -75.7 ps
 of setup in its first timing and stopped the partition at the stage's setup check (-94.3 ps), and was
-taken back; the global-route stage reads them once, on the placement estimate.
+taken back. The global-route stage reads them once, on the placement estimate.
 
 The eco stage then times the routed database at both corners in both modes with the sign-off's
 constants on the extracted wires, and acts below 0 ps of setup or 10 ps of hold, or on a broken slew,
@@ -49,4 +49,5 @@ ECO: cells added, nets routed again         --               --               56
 
 The sign-off-like session reads the SPEF before the constraints at one corner alone, as the sign-off
 does. The partition read +10.3 ps of hold at FF after routing with the new order, so its ECO left
-its database unchanged. The whole sign-off of both levels with the ECO is recorded separately.
+its database unchanged. The whole sign-off of both levels with the ECO is recorded in *Sign-off with
+the ECO stage, 2026-12-24*.

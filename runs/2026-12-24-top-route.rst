@@ -1,5 +1,5 @@
 mcfe_top clock tree and routing, 2026-12-24
-============================================
+===========================================
 
 These runs take the top from its placement through the clock tree, hold repair in both modes at SS
 and FF, global and detailed routing, fill and the merged GDS (``make route-mcfe_top``). The RTL is
@@ -86,8 +86,8 @@ Figures
 -------
 
 Setup is at SS in ``func``, hold the worst of SS and FF in both modes. The first column is the tree
-trial of the placement record, on placement estimates, with the old way of measuring the clocks. The
-others are on extracted wires.
+trial of *mcfe_top placement, 2026-12-24*, on placement estimates, with the old way of measuring the
+clocks. The others are on extracted wires.
 
 ==================================  ===================  ===================  ===================
 Figure                              Tree trial           First route          Clean route
@@ -218,8 +218,7 @@ cells.
 
 The top's grid now has M5 straps at 5.4 um, M6 at 5.4 um and M7 at 10.8 um, so the chiplet finds
 23 M7 straps of each supply to land on. The rebuilt layout routed clean. A second whole run of it
-was stopped in its DRC check when the working session ended, and wrote no report, but its ir check
-had finished and printed::
+was stopped in its DRC check and wrote no report, but its ir check had finished and printed::
 
     PASS  ir           2 of 2 items passed, 2487 s
 

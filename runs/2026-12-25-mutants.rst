@@ -3,10 +3,10 @@ Mutant survivors and full-load windows, 2026-12-25
 
 The sign-off of 2026-12-24 left nine survivors in its default draw of mutants, four in the top's draw
 over all modules, three in its control draw and two in the partition's. Each was applied by hand to a
-copy of the RTL outside the repository, with a plusarg that switches it on in its own instance, and
-the bench was built there with Verilator and run on it. Where the specification defines an outcome
-that the mutant breaks, the bench got a case that reaches it and a check of that outcome. Where it
-does not, the reason is given below. The same was done for a second draw (``--seed 2``) at both
+copy of the RTL, with a plusarg that switches it on in its own instance, and the bench was built
+there with Verilator and run on it. Where the specification defines an outcome that the mutant
+breaks, the bench got a case that reaches it and a check of that outcome. Where it does not, the
+reason is given below. The same was done for a second draw (``--seed 2``) at both
 levels. The RTL was not changed.
 
 Two checks that the bench already made needed new stimulus rather than new checks. The pick rule is
@@ -41,8 +41,8 @@ Survivors
      - ``mcfe_async_fifo.sv:81``, free-slot FIFO of band 3
      - Write pointer bit 3 toggles while its own side is in reset and the other is not yet
      - Stays. With every reset at least 40 ns long, the other side's reset always arrives while the
-       own side is still in reset and clears the pointer after the toggles (specification, Minimum
-       reset length). Only a shorter pulse reaches it.
+       own side is still in reset and clears the pointer after the toggles (*pavonite-mcfe
+       specification*, section Minimum reset length). Only a shorter pulse reaches it.
    * - top, all
      - ``mcfe_xing_side.sv:20``, band 3, row 2
      - Write enable stuck at 1
@@ -159,7 +159,7 @@ bench of 52db3bf. The runs before are the sign-off of the clean checkout of 2026
 default draw and two runs with ``--only mutants --seed 2`` (``so_top_seed2_pre``,
 ``so_chan_seed2_pre``) for the second. The runs after it are ``final_mcfe_top_seed1``,
 ``final_mcfe_chan_seed1``, ``final_mcfe_top_seed2`` and ``final_mcfe_chan_seed2``, all ``--out``
-folders under ``/var/cache/pavonite-mcfe/hb``. Caught counts include mutants that hung a run.
+folders. Caught counts include mutants that hung a run.
 
 =========================  ========================  ========================
 Draw and level             Before                    After

@@ -8,8 +8,8 @@ commits after 0823b94 change only CI's job counts, the records and the README.
 
 Two earlier starts of the same run were stopped by hand. The first, at b291761, was stopped to take
 in the bench's compile change. The second, at 4ba398a, carried the out-of-line bench that the
-partition's bench check then failed in CI (runs/2026-12-25-ci-time.rst), and was stopped during the
-partition's sign-off.
+partition's bench check then failed in CI (*CI time and the bench's compile*), and was stopped
+during the partition's sign-off.
 
 Partition
 ---------
@@ -57,15 +57,16 @@ at FF in both modes (``lnk_rx_data[110]`` into ``u_flit_rx.skid_data[110]``), 30
 workload, IR 1.40% on VDD and 1.32% on VSS, 53,399 cells counted by the size check (53,449
 synthesized), die 79,806 um2, coverage 99.93% of lines and 99.83% of branches (the one line missed
 is ``mcfe_flit_rx.sv:73``), mutants 26 of 30 and 19 of 20 with one more of each draw proved
-equivalent. The survivors are those of runs/2026-12-25-mutants.rst (1, 10, 12 and 23 over all
-modules, 96 in control).
+equivalent. The survivors are those of *Mutant survivors and full-load windows, 2026-12-25* (1, 10,
+12 and 23 over all modules, 96 in control).
 
 Own checks
 ----------
 
-``signoff checks: 7 run, failed: none``. Scan shift through 4 chains (7,194 flops) in the partition
-and 20 (51,227 flops) in the top; no unknown control output after reset (35,098 and 130,725
-samples); hold buffers 3.41% and 3.23%; no SLVT cell; channels 11.88 um. Clock tree at SS:
+``signoff checks: 7 run, failed: none``. Scan shift ran through 4 chains (7,194 flops) in the
+partition and 20 (51,227 flops) in the top. No control output was unknown after reset (35,098 and
+130,725 samples). Hold buffers take 3.41% and 3.23% of the standard-cell area, no cell is SLVT,
+and the channels are 11.88 um. Clock tree at SS:
 
 ==========  =========  ===============  ==========
 Clock       Scope      Insertion (ps)   Skew (ps)
@@ -81,7 +82,7 @@ Flat timing with the four partition copies: setup +60.5 ps at SS, hold +10.3 ps 
 ``u_issue.wd_skid_data[116]``, as in the partition alone) and +10.5 ps in the top
 (``lnk_rx_data[110]`` into ``u_flit_rx.skid_data[110]``).
 
-Every figure equals that of the layouts of 8a0913c, since no input of a layout stage changed; the
+Every figure equals that of the layouts of 8a0913c, since no input of a layout stage changed. The
 bench's change shows only in the sign-off's control mutants (19 of 20 against 17 of 20 with the
 bench of 8a0913c).
 
@@ -91,16 +92,17 @@ Power and IR at full load
 The four configurations of ``make power-loads`` ran by hand in the same clone on these layouts
 (``signoff run signoff/LEVEL_LOAD.toml --only power,ir``), beside the top's sign-off:
 
-=========  ===========================  ========  ============  ============
-Level      Run and window               Power     IR, VDD       IR, VSS
-=========  ===========================  ========  ============  ============
-mcfe_chan  workload (sign-off)          4.34 mW   0.25%         0.26%
-mcfe_chan  all-read, channel 0 alone    7.20 mW   0.26%         0.26%
-mcfe_chan  all-write, channel 0 alone   6.81 mW   0.25%         0.26%
-mcfe_top   all-read, link at full rate  303.0 mW  1.41%         1.32%
-mcfe_top   all-write, link at full rate 311.4 mW  1.41%         1.33%
-=========  ===========================  ========  ============  ============
+=========  ============================  ========  ============  ============
+Level      Run and window                Power     IR, VDD       IR, VSS
+=========  ============================  ========  ============  ============
+mcfe_chan  workload (sign-off)           4.34 mW   0.25%         0.26%
+mcfe_chan  all-read, channel 0 alone     7.20 mW   0.26%         0.26%
+mcfe_chan  all-write, channel 0 alone    6.81 mW   0.25%         0.26%
+mcfe_top   all-read, link at full rate   303.0 mW  1.41%         1.32%
+mcfe_top   all-write, link at full rate  311.4 mW  1.41%         1.33%
+=========  ============================  ========  ============  ============
 
 The top's worst drop in every run sits on a regfile of the column farthest from the partitions (at
-x = 66.4 um), a read buffer's in band 3 or a write buffer's in band 1 or 2. The macros are counted at the requirements' 2.0 and 3.0 mW. Activity comes from the
-bench without cell delays, so glitch power is left out.
+x = 66.4 um), a read buffer's in band 3 or a write buffer's in band 1 or 2. The macros are counted
+at the specification's 2.0 and 3.0 mW. Activity comes from the bench without cell delays, so glitch
+power is left out.

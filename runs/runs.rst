@@ -38,10 +38,10 @@ Run                                Level      Stage reached           WNS (ps)  
 2026-12-24 clean, leaf order       mcfe_chan  sign-off                +54.7     0         +9.7       0         0      5,285.7
 2026-12-24 clean, leaf order       mcfe_top   sign-off                +21.3     0         +2.3       0         0      15,382.5
 2026-12-24 clean, hold margin 15   mcfe_top   sign-off                +24.1     0         +1.8       0         0      15,376.6
-2026-12-24 pick-order bench       mcfe_chan  sign-off PASS           +54.7     0         +9.7       0         0      5,285.7
-2026-12-24 crossing fences        mcfe_top   GDS, own clock check    +27.9     0         +3.7       0         0      15,746.5
-2026-12-24 fenced, clean          mcfe_chan  sign-off PASS           +54.7     0         +9.7       0         0      5,285.7
-2026-12-24 fenced, clean          mcfe_top   sign-off OPEN (sdc)     +29.3     0         +3.7       0         0      15,746.5
+2026-12-24 pick-order bench        mcfe_chan  sign-off PASS           +54.7     0         +9.7       0         0      5,285.7
+2026-12-24 crossing fences         mcfe_top   GDS, own clock check    +27.9     0         +3.7       0         0      15,746.5
+2026-12-24 fenced, clean           mcfe_chan  sign-off PASS           +54.7     0         +9.7       0         0      5,285.7
+2026-12-24 fenced, clean           mcfe_top   sign-off OPEN (sdc)     +29.3     0         +3.7       0         0      15,746.5
 2026-12-24 corrected limits        mcfe_top   sign-off PASS           +29.3     0         +3.7       0         0      15,746.5
 2026-12-24 constraints re-read     mcfe_chan  global route (stopped)  -94.3     --        --         --        --     --
 2026-12-24 wires first, no ECO     mcfe_chan  GDS                     +114.2    0         +10.3      0         0      5,369.9
@@ -60,32 +60,35 @@ Run                                Level      Stage reached           WNS (ps)  
 
 Records:
 
-- ``2026-12-23-chan-placement.rst``: the first two rows.
-- ``2026-12-23-chan-early.rst``: the early sign-off on the placed partition.
-- ``2026-12-23-chan-route.rst``: the clock tree, hold in both modes, fill and the first routes.
-- ``2026-12-23-chan-equivalence.rst``: the placed netlist against the RTL, and a netlist with one
-  cell changed.
-- ``2026-12-23-chan-signoff.rst``: sign-off of the routed partition.
-- ``2026-12-24-top-placement.rst``: the top's first placements and one run through the clock tree.
-- ``2026-12-24-top-route.rst``: the top's clock tree, routes and GDS, and the sign-off of its
-  timing.
-- ``2026-12-24-chan-signoff.rst``: the partition built again with the two-stage reset synchronizers,
-  and its whole sign-off run.
-- ``2026-12-24-bench-mutants.rst``: the bench's faults and fixes, then the bench and mutants at both levels.
-- ``2026-12-24-clean-signoff.rst``: ``make signoff`` from a clean checkout, the fixes it called for,
-  and the sign-off of both levels on the frozen RTL.
-- ``2026-12-24-band-fences.rst``: the channel clocks' insertion, traced to crossing units placed far
-  from their bands, and the fences that keep them there.
-- ``2026-12-24-fenced-signoff.rst``: ``make signoff`` from a clean checkout with the fences, the
-  scan-output crossing entry, and the figures of both levels.
-- ``2026-12-24-corrected-limits.rst``: the top's layout of the fenced run signed off under the
-  corrected limits.
-- ``2026-12-24-hold-eco.rst``: the link inputs' hold, the order in which sessions read wires and
-  constraints, and the ECO stage.
-- ``2026-12-24-eco-signoff.rst``: ``make signoff`` from a clean checkout with the ECO stage.
-- ``2026-12-25-mutants.rst``: the survivors of both draws at both levels, the checks that now catch
-  them or the reason they stay, and the full-load windows of the bench.
-- ``2026-12-25-ci-time.rst``: CI's time, traced to the bench's compile, the change to the bench that
-  failed and the one that stands, and CI's steps before and after.
-- ``2026-12-25-signoff.rst``: one ``make signoff`` from a clean checkout of 0823b94, both levels
-  signed off with the own checks, and power and IR at full load.
+- *mcfe_chan placement, 2026-12-23*: the first two rows.
+- *mcfe_chan early sign-off, 2026-12-23*: the early sign-off on the placed partition.
+- *mcfe_chan clock tree and routing, 2026-12-23*: the clock tree, hold in both modes, fill and the
+  first routes.
+- *mcfe_chan equivalence of the placed netlist, 2026-12-23*: the placed netlist against the RTL, and
+  a netlist with one cell changed.
+- *mcfe_chan sign-off, 2026-12-23*: sign-off of the routed partition.
+- *mcfe_top placement, 2026-12-24*: the top's first placements and one run through the clock tree.
+- *mcfe_top clock tree and routing, 2026-12-24*: the top's clock tree, routes and GDS, and the
+  sign-off of its timing.
+- *mcfe_chan rebuild and sign-off, 2026-12-24*: the partition built again with the two-stage reset
+  synchronizers, and its whole sign-off run.
+- *Bench and mutants, 2026-12-24*: the bench's faults and fixes, then the bench and mutants at both
+  levels.
+- *Whole sign-off from a clean checkout, 2026-12-24*: ``make signoff`` from a clean checkout, the
+  fixes it called for, and the sign-off of both levels on the frozen RTL.
+- *Crossing units fenced into their bands*: the channel clocks' insertion, traced to crossing units
+  placed far from their bands, and the fences that keep them there.
+- *Whole sign-off with fenced crossing units, 2026-12-24*: ``make signoff`` from a clean checkout
+  with the fences, the scan-output crossing entry, and the figures of both levels.
+- *Top sign-off under the corrected limits, 2026-12-24*: the top's layout of the fenced run signed
+  off under the corrected limits.
+- *Link input hold and the ECO stage, 2026-12-24*: the link inputs' hold, the order in which sessions
+  read wires and constraints, and the ECO stage.
+- *Sign-off with the ECO stage, 2026-12-24*: ``make signoff`` from a clean checkout with the ECO
+  stage.
+- *Mutant survivors and full-load windows, 2026-12-25*: the survivors of both draws at both levels,
+  the checks that now catch them or the reason they stay, and the full-load windows of the bench.
+- *CI time and the bench's compile*: CI's time, traced to the bench's compile, the change to the
+  bench that failed and the one that stands, and CI's steps before and after.
+- *Sign-off from a clean checkout, 2026-12-25*: one ``make signoff`` from a clean checkout of
+  0823b94, both levels signed off with the project's checks, and power and IR at full load.
