@@ -303,7 +303,7 @@ low. When the ports go quiet and when they take their first transfer after a
 reset is given in *pavonite-mcfe ports and registers*, section Resets at the
 ports. The testbench runs that apply each reset alone, together, at its
 minimum length and in each cycle of a transfer between clocks are listed in
-the testbench's README.
+*mcfe_tb top-level bench*, section Resets.
 
 Scan
 ====
@@ -534,11 +534,13 @@ off again.
 Figures and their runs
 ======================
 
-Every figure above comes from one ``make signoff`` from a clean checkout of
-the release commit and the ``make handoff`` that followed it, both recorded in
-*Runs*, section Release 1.0, with these exceptions. The full-load power and IR
-figures come from ``make power-loads``' configurations run by hand on the
-layouts of commit 0823b94, which the release rebuilds unchanged (see *Runs*).
+Every figure above comes from the release run, one ``make signoff`` from a
+clean checkout of commit 874c71b and the ``make handoff`` that followed it in
+the same checkout, recorded in *Release 1.0, 2026-12-25*. The full-load power
+and IR figures are the exception. They come from ``make power-loads``'
+configurations run by hand on the layouts of commit 0823b94 (*Sign-off from a
+clean checkout, 2026-12-25*), whose every sign-off figure the release run
+repeats.
 
 What was not run
 ================

@@ -56,6 +56,9 @@ Run                                Level      Stage reached           WNS (ps)  
 2026-12-25 CI alone, 15 cores       both       CI pass, 735 s          --        --        --         --        --     --
 2026-12-25 one make signoff        mcfe_chan  sign-off PASS           +116.0    0         +9.5       0         0      5,369.9
 2026-12-25 one make signoff        mcfe_top   sign-off PASS           +55.9     0         +9.3       0         0      16,169.8
+2026-12-25 release run             mcfe_chan  sign-off PASS, release  +116.0    0         +9.5       0         0      5,369.9
+2026-12-25 release run             mcfe_top   sign-off PASS, release  +55.9     0         +9.3       0         0      16,169.8
+2026-12-25 CI beside release       both       CI pass, 1,132 s        --        --        --         --        --     --
 =================================  =========  ======================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -92,3 +95,6 @@ Records:
   bench that failed and the one that stands, and CI's steps before and after.
 - *Sign-off from a clean checkout, 2026-12-25*: one ``make signoff`` from a clean checkout of
   0823b94, both levels signed off with the project's checks, and power and IR at full load.
+- *Release 1.0, 2026-12-25*: the release run, one ``make signoff`` with ``--release`` from a clean
+  checkout of 874c71b, both levels signed off under the release bars with the project's checks, the
+  ``make handoff`` that followed, and CI beside it.
