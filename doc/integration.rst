@@ -535,12 +535,8 @@ Figures and their runs
 ======================
 
 Every figure above comes from the release run, one ``make signoff`` from a
-clean checkout of commit 874c71b and the ``make handoff`` that followed it in
-the same checkout, recorded in *Release 1.0, 2026-12-25*. The full-load power
-and IR figures are the exception. They come from ``make power-loads``'
-configurations run by hand on the layouts of commit 0823b94 (*Sign-off from a
-clean checkout, 2026-12-25*), whose every sign-off figure the release run
-repeats.
+clean checkout of commit 874c71b followed in the same checkout by ``make
+handoff`` and ``make power-loads``, recorded in *Release 1.0, 2026-12-25*.
 
 What was not run
 ================

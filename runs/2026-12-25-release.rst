@@ -99,12 +99,23 @@ through lockup latches and hold about 5 ns. In the partition the paths between `
 ``clk_ring`` hold 124.2 and 38.7 ps. The hold-buffer areas are those of the project's check (3.41%
 and 3.23%).
 
-Not run for the release
------------------------
+Power and IR at full load
+-------------------------
 
-``make power-loads`` was not run on these layouts. Its figures (*Sign-off from a clean checkout,
-2026-12-25*, section Power and IR at full load) come from the layouts of 0823b94, which every
-figure of this run matches.
+``make power-loads`` then ran in the same clone (``THREADS=3``, four runs at once, 28 min) and
+repeated the figures of 0823b94:
+
+=========  ============================  =========  ==========  ==========
+Level      Run and window                Power      IR, VDD     IR, VSS
+=========  ============================  =========  ==========  ==========
+mcfe_chan  all-read, channel 0 alone     7.20 mW    0.26%       0.26%
+mcfe_chan  all-write, channel 0 alone    6.81 mW    0.25%       0.26%
+mcfe_top   all-read, link at full rate   303.0 mW   1.41%       1.32%
+mcfe_top   all-write, link at full rate  311.4 mW   1.41%       1.33%
+=========  ============================  =========  ==========  ==========
+
+Not run for the release: timing with real memory views, a capture mode with test patterns, and
+dynamic IR.
 
 CI
 --

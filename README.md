@@ -27,9 +27,9 @@ result of the run holds for the release.
 Run for the release: the whole sign-off of both levels with `--release` (lock, function, logic, layout,
 decks, timing and project checks, figures compared with the record), the project's seven checks (scan
 shift and four-state reset on the final netlists among them), `make handoff`, CI on a clean clone, the
-protocol models (`make model`) and the bench in the four-state simulator. Not run for the release: the
-full-load power runs (`make power-loads`), whose figures come from the layouts of 0823b94, which the
-release rebuilds unchanged; timing with real memory views; a capture mode, test patterns and dynamic IR.
+protocol models (`make model`), the bench in the four-state simulator and `make power-loads` on the
+release layouts. Not run for the release: timing with real memory views, a capture mode with test
+patterns, and dynamic IR.
 
 Open and weak points:
 
@@ -69,9 +69,9 @@ Open and weak points:
 | Channels between partitions | ≤ 12 um | 11.88 um | own check |
 | Die area (goal) | 8,450 um2 partition, 79,807 um2 top | 8,449.1 um2; 79,806 um2 | sign-off goals |
 | Power, sustained workload at TT | -- | partition 4.34 mW, top 306.0 mW (macros at 2.0 and 3.0 mW) | sign-off power |
-| Power at full load (all-read, all-write) | -- | partition 7.20 mW all-read, 6.81 mW all-write (channel 0 alone); top 303.0 mW all-read, 311.4 mW all-write (link at its full rate) | `make power-loads`' configurations on the layouts of 0823b94 |
+| Power at full load (all-read, all-write) | -- | partition 7.20 mW all-read, 6.81 mW all-write (channel 0 alone); top 303.0 mW all-read, 311.4 mW all-write (link at its full rate) | `make power-loads` on the release layouts |
 | Static IR drop, sustained workload | 1% partition, 2% top | 0.26%, 1.40% | sign-off ir |
-| Static IR drop, full load | 1% partition, 2% top | partition 0.26% in both runs; top 1.41% all-read and all-write | same runs as full-load power |
+| Static IR drop, full load | 1% partition, 2% top | partition 0.26% in both runs; top 1.41% all-read and all-write | `make power-loads` on the release layouts |
 | Scan shift, reset X | every chain shifts; no unknown control output | 20 chains at the top (16 through the partitions) and 4 in the partition, 0 errors; RTL and final netlists, 0 unknown | own checks |
 | DRC, LVS, routing | clean | pass at both levels, 0 router violations | sign-off |
 | Die outline | about 1.3:1 | 247.968 x 321.840 um (1.30:1); partition 128.250 x 65.880 um | floorplan |
