@@ -8,13 +8,11 @@ synth = "build/mcfe_top_eco/synth.v"
 def = "build/mcfe_top_eco/final.def"
 gds = "build/mcfe_top_eco/final.gds"
 
-# Release 1.0's routed top is the start. Fill is the only exception, because each new cell takes the
-# sites of the fill under it and the gaps around it are filled again.
+# Release 1.0's routed top is the start. Each new cell takes the sites of the fill under it, and the
+# placement item leaves fill out of its comparison, so fill needs no exception here.
 [frozen]
 start = "build/mcfe_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*", "ECO_FILLER_*"]
-reason = "fill cells under a new cell are taken out, and the gaps beside it are filled again"
 
 # bounds from the change's cone: two XOR terms of A[35:32] and one gate in front of each of the two
 # channel fold inputs, and one gate for each polarity of the four bank fold inputs that the fold reads
@@ -30,7 +28,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# each new gate joins three nets
+# three nets for each of at most twelve gates, within which the neighbours that the router takes up must stay
 [[goal]]
 figure = "nets_rerouted"
 max = 36
