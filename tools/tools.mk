@@ -23,7 +23,8 @@ tool-versions:
 
 # The checker refuses paths through a symbolic link and inputs in its working folder, so it runs in the
 # real folder behind build/ with every input copied one folder below. Only exit 0 is a proof: 1 is a
-# difference and 2 no answer.
+# difference and 2 no answer. Macros and blocks are compared at their pins as the reference's boxes,
+# so their Liberty stays out of the job, where it would stand for the same modules twice.
 define eqcheck_rules
 equivalence-$(1): build/$(1)/eqcheck/proved
 
@@ -32,6 +33,7 @@ build/$(1)/eqcheck/in/ref.v: build/$(1)/stamps/synth.sum
 	@echo "$(1): equivalence reference"
 	@$(REFERENCE_TOOL) --top $(1) $$(addprefix --lib ,$(SLOW_LIBS)) $$(addprefix --blackbox ,$(MACROS_$(1)) $(BLOCKS_$(1))) \
 		--remove-port $(SCAN_OUT_PORT) --findings $$@.findings -o $$@ $(call rtl_files,$(1)) \
+		$(foreach m,$(MACROS_$(1)),rtl/macros/$(m).v) \
 		> build/$(1)/logs/eqcheck_ref.log 2>&1 || (tail -20 build/$(1)/logs/eqcheck_ref.log; exit 1)
 
 build/$(1)/eqcheck/in/netlist.v: build/$(1)/$(EQ_STAGE).odb flow/stages/netlist.tcl
@@ -45,7 +47,7 @@ build/$(1)/eqcheck/job.yaml: build/$(1)/eqcheck/in/ref.v build/$(1)/eqcheck/in/n
 	@rm -rf build/$(1)/eqcheck/in/stages
 	@cp -r build/$(1)/synth_stages build/$(1)/eqcheck/in/stages
 	@tclsh tools/eqcheck_job.tcl designs/$(1).json build/$(1)/eqcheck/in/ref.v.findings $(1) $(EQCHECK_BUDGET) $(THREADS) $(SCAN_ENABLE_PORT)=0 \
-		$$(realpath $(SLOW_LIBS) $(call macro_libs,$(1),slow)) > $$@
+		$$(realpath $(SLOW_LIBS)) > $$@
 
 build/$(1)/eqcheck/proved: build/$(1)/eqcheck/job.yaml
 	@rm -f $$@
