@@ -6,7 +6,10 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding is a case
 that they worked step by step through the plan, and the plan was then changed
 as stated. Rows 1 to 11 are the first review's findings, and rows 12 to 15 the
-cases of the second review, all of which held. The last column names testbench
+cases of the second review, all of which held. Rows 16 to 20 are the review of
+the release 1.1 change (*pavonite-mcfe specification*, section Release 1.1),
+which was reviewed in the same way, with the released repository given too.
+The last column names testbench
 runs, listed in *pavonite-mcfe specification*, section Verification, the
 models of *Protocol models*, and flow runs by their names in the run table
 (*Runs*). A check that has no run yet is marked so.
@@ -147,3 +150,59 @@ models of *Protocol models*, and flow runs by their names in the run table
      - The boundary is the descriptor FIFO write. Requests past it are
        discarded with their credits returned once, and earlier ones are kept.
      - reset_chan
+   * - 16
+     - The testbench folds the channel in two places, the channel of a line
+       and the line rebuilt from a port's channel, row, bank and column for
+       the east-port matcher, the pick-rule check and the controller model.
+       With only the first changed, a line with A[35:32] = 0001 leaves on
+       port c ^ 1 and the matcher finds no request for it, in every run.
+     - high
+     - The testbench patch changes both functions, and the bank with them.
+       The ECO's record names every place that computes a channel or a bank
+       from an address.
+     - every testbench run on the patched copy (no run yet)
+   * - 17
+     - The flow's timing ECO stage legalizes the whole block after a repair
+       (release 1.0's ECO touched 1,297 nets for 560 cells), which moves
+       placed cells and clock-tree cells, so the frozen placement and clock
+       tree fail. The released database is filled, so a new cell finds no
+       free site.
+     - high
+     - The ECO holds every existing cell in place, removes fill only where a
+       new cell goes, repairs with buffers and sizing only and fills again.
+       Fill cells are the frozen table's only exception, with its reason.
+     - placement and clock_tree items of the ECO's frozen check (no run yet)
+   * - 18
+     - Addresses that differ only in A[35:32] also share bank and column and
+       differ in row. With the channel fixed alone, each channel takes four
+       of them in one bank, and a DDR5 controller closes and opens a row for
+       each. The testbench's controller model does not charge for a row
+       change, so a throughput goal would not show it.
+     - medium
+     - A[35:32] is folded into the bank as well. The row carries A[35:20], so
+       the map stays one to one and the partition is unchanged.
+     - the new phase of allread and allwrite, which checks the bank of every
+       request and gives its throughput as a port rate (no run yet)
+   * - 19
+     - Synthesis of the patched copy into the top's build folder rewrites its
+       netlist and stamp, so make rebuilds release 1.0's layout from the
+       patched netlist, and an ECO database written there overwrites its own
+       start. ``make signoff`` would still sign off release 1.0's top and run
+       the project's checks on it.
+     - high
+     - The ECO is a level of its own, ``mcfe_top_eco``, with its own folder,
+       copy, synthesis, databases, design description, sign-off
+       configuration and rows in the run table. ``make signoff`` signs off
+       the partition and the ECO's top.
+     - a clean ``make signoff`` that builds release 1.0's top from the
+       unpatched RTL, with that netlist's equivalence in the record (no run
+       yet)
+   * - 20
+     - A twelfth testbench run for the new case does not fit. The sign-off
+       allows twelve runs and about 40 s for all of them together, the
+       eleven runs take 40.6 s, and gate-level simulation and mutants repeat
+       every run.
+     - low
+     - The case is a phase of allread and allwrite, with its own figure
+       line.
+     - the testbench's total time in the ECO's record (no run yet)
