@@ -9,10 +9,10 @@ as stated. Rows 1 to 11 are the first review's findings, and rows 12 to 15 the
 cases of the second review, all of which held. Rows 16 to 20 are the review of
 the release 1.1 change (*pavonite-mcfe specification*, section Release 1.1),
 which was reviewed in the same way, with the released repository given too.
-The last column names testbench
-runs, listed in *pavonite-mcfe specification*, section Verification, the
-models of *Protocol models*, and flow runs by their names in the run table
-(*Runs*). A check that has no run yet is marked so.
+The last column names testbench runs, listed in *pavonite-mcfe
+specification*, section Verification, the models of *Protocol models*, and
+flow runs by their names in the run table (*Runs*). A check that has no run
+yet is marked so.
 
 .. list-table::
    :header-rows: 1
