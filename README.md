@@ -33,9 +33,15 @@ patterns, and dynamic IR.
 
 Open and weak points:
 
-- The top's mutants are at their bar, 26 of 30. The four survivors are argued to be unreachable by a
-  short test or equivalent by reading the RTL, not by proof (*Mutant survivors and full-load windows,
-  2026-12-25*), and the bench's new reset sweeps caught none of them.
+- The top's mutants are at their bar in the release run, 26 of 30 (86.7%). The four survivors are argued
+  to be unreachable by a short test or equivalent by reading the RTL, not by proof (*Mutant survivors and
+  full-load windows, 2026-12-25*), and the bench's new reset sweeps caught none of them. A clean re-run of
+  release 1.0 at c75d234 (`make signoff` alone on the machine, ended 15:56 on 2026-12-25) repeated every
+  other sign-off figure of this README, and caught 27 of 30 of the top's mutants with two proved equivalent (90%).
+  Mutant 10 (`g_band[3].u_xing.u_side.write` stuck at 1 in the fill of row 2) was proved equivalent there
+  and survived in the release run, which had CI running beside it. The sign-off counts a proof still open
+  after about a minute as a survivor, so whether this one finishes depends on the run. The table keeps
+  the release run's figure.
 - clk_link's insertion is 330.4 ps against 350 ps.
 - In shift the chiplet may skew the clock ports by only 21 ps (hold from `clk_ring` to `clk_ch0`).
 - Every path through a macro rests on a typical-only model and is an estimate.
@@ -68,7 +74,7 @@ Open and weak points:
 | Start utilization | 52% partition, 53% top | 52.0%; 52.7% beside the partition stack | floorplan check |
 | Channels between partitions | ≤ 12 um | 11.88 um | own check |
 | Die area (goal) | 8,450 um2 partition, 79,807 um2 top | 8,449.1 um2; 79,806 um2 | sign-off goals |
-| Power, sustained workload at TT | -- | partition 4.34 mW, top 306.0 mW (macros at 2.0 and 3.0 mW) | sign-off power |
+| Power, sustained workload at TT | -- | partition 4.34 mW, top 306.0 mW (split below) | sign-off power |
 | Power at full load (all-read, all-write) | -- | partition 7.20 mW all-read, 6.81 mW all-write (channel 0 alone); top 303.0 mW all-read, 311.4 mW all-write (link at its full rate) | `make power-loads` on the release layouts |
 | Static IR drop, sustained workload | 1% partition, 2% top | 0.26%, 1.40% | sign-off ir |
 | Static IR drop, full load | 1% partition, 2% top | partition 0.26% in both runs; top 1.41% all-read and all-write | `make power-loads` on the release layouts |
@@ -78,6 +84,25 @@ Open and weak points:
 
 Paths through the regfiles and SRAMs rest on their typical-only models with a 10% derate, and the
 top is timed with the partition's views, so the top's timing figures are estimates.
+
+The top's power in the release run's sign-off (run `test=workload,seed=1`, func, TT) splits as follows.
+
+| share | power | of the top |
+|---|---|---|
+| macros (32 regfiles, 4 SRAMs, 4 partitions) | 274.6 mW | 89.7% |
+| clock network | 5.7 mW | 1.9% |
+| registers | 9.1 mW | 3.0% |
+| logic | 16.6 mW | 5.4% |
+| total | 306.0 mW | 100% |
+
+The macro share is the sum of three terms. The platform's Liberty gives the 32 regfiles 169.2 mW (about
+5.3 mW each) and the four SRAMs 12.0 mW (about 3.0 mW each) at the workload's activity. The sign-off
+adds the specification's full-load figures of 2.0 mW a regfile and 3.0 mW an SRAM to each instance,
+76.0 mW in all, and counts each partition at the 4.345 mW of its own run, 17.4 mW. A regfile is
+therefore counted at about 7.3 mW and an SRAM at about 6.0 mW. Neither term is a memory's measured
+power, so the macro share, and with it nine tenths of the top's power, is an estimate. The full-load
+runs of `make power-loads` count the macros in the same way, and each partition at the same 4.345 mW
+rather than its own full-load figure.
 
 ## Verification
 
