@@ -221,3 +221,32 @@ stays was applied by hand and passed all eleven runs, except the partition's see
 intake count, the staging register's reset, the slot flush and the ring node, which were judged from
 the RTL alone. The mutants that the bench now catches were run by hand only on the runs that could
 reach them. The survivors given as equivalent rest on reading the RTL, not on a proof.
+
+Re-run of release 1.0
+---------------------
+
+A clean re-run of release 1.0 at c75d234, ``make signoff`` alone on the machine, ended at 15:56 on
+2026-12-25. It repeated every other sign-off figure of the release run, but the top's draw over all
+modules came out one mutant better than in the release run (*Release 1.0, 2026-12-25*), which had CI
+running beside it.
+
+===================================  ===========================  ===========================
+Top, draw over all modules           Release run, 874c71b         Re-run, c75d234
+===================================  ===========================  ===========================
+Caught                               26 of 30 (86.7%)             27 of 30 (90%)
+Proved equivalent and replaced       1                            2
+Mutant 10                            survivor                     proved equivalent
+===================================  ===========================  ===========================
+
+Mutant 10 is ``g_band[3].u_xing.u_side.write`` stuck at 1 in the fill of row 2, the side-array
+survivor in the table above. The release run reported it as::
+
+    survivor 10 (all): rtl/top/mcfe_xing_side.sv:20: g_band[3].u_xing.u_side.write stuck at 1 in
+    'write && write_slot == SLOT_INDEX_BITS'(i)', in the logic of g_band[3].u_xing.u_side.g_row[2].fill
+
+The re-run's proof confirms the reason given in the table. The sign-off counts a mutant whose proof is
+still open after about a minute as a survivor, so whether this proof finishes depends on the load of
+the run. Each figure stays with its own run, and the README keeps the release run's 26 of 30. The
+mutant counts are not among the figures that the record check compares, so they did not affect its
+verdict in either run. Nothing was changed after the re-run, and its list of survivors was not read
+for this record.

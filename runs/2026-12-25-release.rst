@@ -55,7 +55,9 @@ Every figure equals its record: setup +55.9 ps at SS (the bias SRAM's ``rd_out[4
 cells counted by the size check, die 79,806 um2, coverage 99.93% of lines and 99.83% of branches,
 mutants 26 of 30 and 19 of 20 with one more of each draw proved equivalent. The survivors are those
 of *Mutant survivors and full-load windows, 2026-12-25* (1, 10, 12 and 23 over all modules, 96 in
-control), so the bench's new reset sweeps caught none of them. The top's check ``levels`` passes
+control), so the bench's new reset sweeps caught none of them. A clean re-run of c75d234 later proved
+mutant 10 equivalent and caught 27 of 30 (*Mutant survivors and full-load windows, 2026-12-25*,
+section Re-run of release 1.0). The top's check ``levels`` passes
 here, since the partition's whole run passed on this GDS and RTL; with ``--record`` it had nothing to
 judge. The top's sign-off took 2 h 17 min.
 
