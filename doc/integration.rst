@@ -452,8 +452,12 @@ Of the specification's 3%, the block uses at most 1.67% at full load, so
      - 7.20 mW
      - 6.81 mW
 
-The top's figures include 76 mW for the 32 regfiles and 4 SRAMs at the
-specification's full-load figures of 2.0 mW a regfile and 3.0 mW an SRAM.
+The top's figures count each of the 32 regfiles and 4 SRAMs at the power of
+the platform's Liberty model under the run's activity (about 5.3 mW a regfile
+and 3.0 mW an SRAM), to which the sign-off adds the specification's full-load
+figures of 2.0 mW a regfile and 3.0 mW an SRAM. The macros come to about
+257 mW of the top's figure in every column, and each partition is counted at
+its sustained-workload figure of 4.34 mW in every column.
 A partition's full load is channel 0's share of a stream that it takes alone.
 
 Hand-off views
@@ -525,8 +529,9 @@ LEF, so the project writes the behavioural models in ``rtl/macros``. Every
 timing figure of a path into or out of a macro rests on the typical view with
 a 10% derate at every corner, and is an estimate. This holds for the top's
 worst setup path (the bias SRAM into ``u_route``), for its hold at the macro
-inputs, for the top's Liberty views and for the power and IR figures, which
-take the specification's 2.0 and 3.0 mW a macro. The two macros are empty
+inputs, for the top's Liberty views and for the power and IR figures, whose
+macro power is that of the platform's Liberty plus the specification's 2.0 and
+3.0 mW a macro. The two macros are empty
 cells in the top's GDS and must be filled with the layouts of the real
 memories, whose views must then replace the kit's before timing is signed
 off again.
