@@ -73,6 +73,8 @@ early_input = $(if $(filter $(1),$(CI_LEVEL)),build/$(1)/detail_place.def,build/
 include tools/tools.mk
 
 OPENROAD = $(PIN) timeout 600 openroad -no_splash -exit
+# the hand-off's extraction of the whole top takes longer than a picture
+EXTRACT_OPENROAD = $(PIN) timeout 3600 openroad -no_splash -exit
 KLAYOUT = timeout 1200 klayout -zz
 
 export FLOW_HOME PLATFORM_DIR THREADS HOOK_DIR
@@ -190,9 +192,12 @@ handoff-$(1): $(foreach stage,$(ROUTE_STAGES),build/$(1)/reports/$(stage).done) 
 	@mkdir -p $(call handoff_dir,$(1))
 	@$(foreach mode,$(MODES),$$($(1)_env) STAGE=final IN_DB=build/$(1)/final.odb SIGNOFF_MODE=$(mode) \
 		OUT_SDC=$(call handoff_dir,$(1))/$(1)_$(mode).sdc \
-		$(if $(filter func,$(mode)),OUT_NETLIST=$(call handoff_dir,$(1))/$(1).v OUT_SPEF=$(call handoff_dir,$(1))/$(1).spef) \
+		$(if $(filter func,$(mode)),OUT_NETLIST=$(call handoff_dir,$(1))/$(1).v) \
 		DONT_USE_CELLS="$(DONT_USE_LAYOUT)" $(LAYOUT_TOOL) -log build/$(1)/logs/handoff_$(mode).log \
 		flow/stages/handoff.tcl > /dev/null || (tail -20 build/$(1)/logs/handoff_$(mode).log; exit 1);)
+	@$$($(1)_env) IN_DEF=build/$(1)/final.def OUT_SPEF=$(call handoff_dir,$(1))/$(1).spef $(EXTRACT_OPENROAD) \
+		-log build/$(1)/logs/handoff_spef.log flow/stages/handoff_spef.tcl > /dev/null \
+		|| (tail -20 build/$(1)/logs/handoff_spef.log; exit 1)
 	@$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_env) STAGE=final IN_DB=build/$(1)/final.odb \
 		SIGNOFF_MODE=$(mode) CORNERS=$(corner) SPEF_FILE=$(call handoff_dir,$(1))/$(1).spef \
 		OUT_TIMING=build/$(1)/logs/handoff_timing_$(mode)_$(corner).txt DONT_USE_CELLS="$(DONT_USE_LAYOUT)" \
@@ -348,9 +353,12 @@ handoff-$(ECO_LEVEL): route-$(ECO_LEVEL) views-$(ECO_LEVEL) check-hold-buffers-$
 	@mkdir -p $(ECO_HANDOFF_DIR)
 	@$(foreach mode,$(MODES),$($(ECO_LEVEL)_env) STAGE=final IN_DB=$(ECO_DIR)/final.odb SIGNOFF_MODE=$(mode) \
 		OUT_SDC=$(ECO_HANDOFF_DIR)/$(ECO_BASE)_$(mode).sdc \
-		$(if $(filter func,$(mode)),OUT_NETLIST=$(ECO_HANDOFF_DIR)/$(ECO_BASE).v OUT_SPEF=$(ECO_HANDOFF_DIR)/$(ECO_BASE).spef) \
+		$(if $(filter func,$(mode)),OUT_NETLIST=$(ECO_HANDOFF_DIR)/$(ECO_BASE).v) \
 		DONT_USE_CELLS="$(DONT_USE_LAYOUT)" $(LAYOUT_TOOL) -log $(ECO_DIR)/logs/handoff_$(mode).log \
 		flow/stages/handoff.tcl > /dev/null || (tail -20 $(ECO_DIR)/logs/handoff_$(mode).log; exit 1);)
+	@$($(ECO_LEVEL)_env) IN_DEF=$(ECO_DIR)/final.def OUT_SPEF=$(ECO_HANDOFF_DIR)/$(ECO_BASE).spef $(EXTRACT_OPENROAD) \
+		-log $(ECO_DIR)/logs/handoff_spef.log flow/stages/handoff_spef.tcl > /dev/null \
+		|| (tail -20 $(ECO_DIR)/logs/handoff_spef.log; exit 1)
 	@$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$($(ECO_LEVEL)_env) STAGE=final IN_DB=$(ECO_DIR)/final.odb \
 		SIGNOFF_MODE=$(mode) CORNERS=$(corner) SPEF_FILE=$(ECO_HANDOFF_DIR)/$(ECO_BASE).spef \
 		OUT_TIMING=$(ECO_DIR)/logs/handoff_timing_$(mode)_$(corner).txt DONT_USE_CELLS="$(DONT_USE_LAYOUT)" \

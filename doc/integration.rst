@@ -496,9 +496,10 @@ checkout it routes both levels.
        top's instantiates ``mcfe_chan`` as a cell
    * - SPEF
      - ``LEVEL.spef``
-     - Parasitics of the routed layout, extracted with the kit's rules and
-       its via resistances as the sign-off extracts them. The kit has one set
-       of rules, which the slow, typical and fast corners all read
+     - Parasitics of the routed layout, extracted from its DEF by OpenROAD's
+       extractor with the kit's rules and its via resistances, as the
+       sign-off extracts them. The kit has one set of rules, which the slow,
+       typical and fast corners all read
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - The constraints of each mode as written from ``constraints/LEVEL.sdc``
@@ -510,6 +511,24 @@ checkout it routes both levels.
        level's cap; the worst setup and hold slack of each mode at SS and FF,
        each in a session of its own on the netlist and SPEF above; and, in
        shift, the slack of the paths between each pair of clocks
+
+Release 1.0's hand-off took its SPEF from the router's own extractor, which
+reads the same rules and via resistances. On the release layout that SPEF
+carries about 7% more capacitance than the sign-off's but gives shorter wire
+delays, so the hand-off's sessions read the top's worst setup at SS 4.6 ps
+better than the sign-off (60.5 against 55.9 ps) and its worst hold at FF 1.2
+ps better (10.5 against 9.3 ps). With the sign-off's SPEF, the hand-off's
+session gives 55.9 ps at SS, and with the hand-off's SPEF a replay of the
+sign-off's session gives 60.5 ps, so the timers agree and the extraction
+makes the difference. At FF the register that each session takes for the
+clock's mean arrival, from which the port budgets count, also moves with the
+wires and accounts for up to 1.4 ps of the hold difference. Derates,
+uncertainty, driving cells, loads, libraries and the partition's views were
+the same in both. That SPEF also kept a literal '/' in 1,423 names of the
+synchronizers' nets beside '/' as its divider, and an OpenSTA session left
+664 drivers unannotated when it read it. From release 1.1 the hand-off
+extracts with OpenROAD's extractor as the sign-off does. The block's margins
+are the sign-off's figures.
 
 The partition's abstracts, as the top reads them, are its LEF, its three
 Liberty views and its GDS. The top's Liberty views model the whole block,
