@@ -299,7 +299,7 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/final.sum build/$(ECO_BASE)/final.odb
 	@$($(ECO_LEVEL)_env) STAGE=final CORNERS="slow fast" OUT_DB=$@ IN_DB=build/$(ECO_BASE)/final.odb \
 		DONT_USE_CELLS="$(DONT_USE_LAYOUT)" $(LAYOUT_TOOL) -log $(ECO_DIR)/logs/hash_eco.log flow/stages/hash_eco.tcl \
 		> /dev/null || (tail -20 $(ECO_DIR)/logs/hash_eco.log; exit 1)
-	@grep "^eco:" $(ECO_DIR)/logs/hash_eco.log | grep -v " from \| at "
+	@grep "^eco:" $(ECO_DIR)/logs/hash_eco.log | grep -v " from \| at \|taken out$$"
 
 $(ECO_DIR)/final.def: $(ECO_DIR)/final.odb
 
