@@ -252,7 +252,7 @@ The budgets assume the following of the chiplet:
 - Minimum input and output delays are 0 at every port. The block meets hold
   with 8 ps of uncertainty at 0 ps. Hold margin that a boundary path needs
   beyond that must be made on the chiplet's side. The least hold slack at a
-  port is 9.3 ps, on ``lnk_rx_data`` at FF.
+  port is 10.5 ps, on ``lnk_rx_data`` at FF (9.3 ps in release 1.0).
 - ``scan_en`` is 0 in func, and all six clock ports carry the one shift clock
   in shift.
 
@@ -444,7 +444,7 @@ Of the specification's 3%, the block uses at most 1.67% at full load, so
      - All-read
      - All-write
    * - Top, with four partitions
-     - 306.0 mW
+     - 306.1 mW
      - 303.0 mW
      - 311.4 mW
    * - One partition
@@ -463,9 +463,11 @@ A partition's full load is channel 0's share of a stream that it takes alone.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both levels in ``build/handoff/LEVEL``,
-where ``LEVEL`` is ``mcfe_chan`` or ``mcfe_top``, from the routed database of
-each level and nothing else. It builds what is missing first, so from a clean
+``make handoff`` builds the views of the released levels in
+``build/handoff/mcfe_chan`` and ``build/handoff/mcfe_top_eco``, from the
+partition's routed database and from the database that release 1.1's ECO
+made of the top, and nothing else. The top's files are named after its module,
+``mcfe_top``, for which ``LEVEL`` stands below. It builds what is missing first, so from a clean
 checkout it routes both levels.
 
 .. list-table::
@@ -558,9 +560,18 @@ off again.
 Figures and their runs
 ======================
 
-Every figure above comes from the release run, one ``make signoff`` from a
-clean checkout of commit 874c71b followed in the same checkout by ``make
+The block is release 1.1: release 1.0's partition and top with the channel
+and bank hash change made as an ECO on the routed top (*pavonite-mcfe
+specification*, section Release 1.1). The ECO added ten gates near the route
+stage and changed no pin, port, clock tree or placed cell, so the outline,
+pins, clocks, scan chains and power grid above are release 1.0's. The clock-tree
+paths of the ECO's timing views agree with release 1.0's within 0.01 ps. Timing,
+power and IR figures of the top come from the ECO's sign-off and the hand-off
+of its database (*Release 1.1, 2026-12-25*). The full-load power figures and
+the partition's figures come from release 1.0's run, one ``make signoff`` from
+a clean checkout of commit 874c71b followed in the same checkout by ``make
 handoff`` and ``make power-loads``, recorded in *Release 1.0, 2026-12-25*.
+Full-load power was not run again on the ECO's layout.
 
 What was not run
 ================
