@@ -160,7 +160,8 @@ yet is marked so.
      - The testbench patch changes both functions, and the bank with them.
        The ECO's record names every place that computes a channel or a bank
        from an address.
-     - every testbench run on the patched copy (no run yet)
+     - every testbench run on the patched copy: all eleven pass in the ECO's
+       sign-off, on the RTL and on both netlists (*Release 1.1, 2026-12-25*)
    * - 17
      - The flow's timing ECO stage legalizes the whole block after a repair
        (release 1.0's ECO touched 1,297 nets for 560 cells), which moves
@@ -170,8 +171,9 @@ yet is marked so.
      - high
      - The ECO holds every existing cell in place, removes fill only where a
        new cell goes, repairs with buffers and sizing only and fills again.
-       Fill cells are the frozen table's only exception, with its reason.
-     - placement and clock_tree items of the ECO's frozen check (no run yet)
+       The frozen placement item leaves fill out, so fill needs no exception.
+     - placement and clock_tree items of the ECO's frozen check: 0 changes,
+       10 cells added, none moved (*Release 1.1, 2026-12-25*)
    * - 18
      - Addresses that differ only in A[35:32] also share bank and column and
        differ in row. With the channel fixed alone, each channel takes four
@@ -182,7 +184,9 @@ yet is marked so.
      - A[35:32] is folded into the bank as well. The row carries A[35:20], so
        the map stays one to one and the partition is unchanged.
      - the new phase of allread and allwrite, which checks the bank of every
-       request and gives its throughput as a port rate (no run yet)
+       request and gives its throughput as a port rate: 59.46 GB/s on the
+       patched copy, and a failure with 27.24 GB/s on release 1.0's RTL
+       (*Release 1.1 hash ECO, 2026-12-25*)
    * - 19
      - Synthesis of the patched copy into the top's build folder rewrites its
        netlist and stamp, so make rebuilds release 1.0's layout from the
@@ -195,8 +199,8 @@ yet is marked so.
        configuration and rows in the run table. ``make signoff`` signs off
        the partition and the ECO's top.
      - a clean ``make signoff`` that builds release 1.0's top from the
-       unpatched RTL, with that netlist's equivalence in the record (no run
-       yet)
+       unpatched RTL, with that netlist's equivalence in the record
+       (*Release 1.1, 2026-12-25*)
    * - 20
      - A twelfth testbench run for the new case does not fit. The sign-off
        allows twelve runs and about 40 s for all of them together, the
@@ -205,4 +209,6 @@ yet is marked so.
      - low
      - The case is a phase of allread and allwrite, with its own figure
        line.
-     - the testbench's total time in the ECO's record (no run yet)
+     - the testbench's total time in the ECO's record: 37.8 s for the eleven
+       runs with the patch, 37.6 s without (*Release 1.1 hash ECO,
+       2026-12-25*)
