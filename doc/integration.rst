@@ -205,10 +205,13 @@ between two clock ports comes off the slack of these paths: off the hold
 slack when the capturing clock's port is late, and off the setup slack when
 it is early. The hold-buffer report of the top lists both for every pair of
 clocks at the slow and the fast corner. The least hold slack between two
-clocks in shift is 21.4 ps, from ``clk_ring`` to ``clk_ch0`` at FF, and the
-least setup slack 4.3 ns, so the chiplet may let the six clock ports arrive
-up to 21 ps apart in shift. Most pairs have far more room: the paths between
-two channel clocks pass only through lockup latches and hold about 5 ns.
+clocks in shift is 22.9 ps, from ``clk_ch0`` to ``clk_link`` and from
+``clk_ring`` to ``clk_ch0`` at FF, and the least setup slack 4.3 ns, so the
+chiplet may let the six clock ports arrive up to 22 ps apart in shift. On
+release 1.0's hand-off SPEF the least hold slack read 21.4 ps. Most pairs
+have far more room: the paths between two channel clocks, where a chain
+passes from one to the next, go only through lockup latches and hold about
+5 ns.
 
 Port budgets
 ============

@@ -9,57 +9,67 @@ which the flow repairs only after the tree. Area is the standard-cell area witho
 Overflow counts global-route edges over their real capacity, and DRC the markers of the router's
 own check.
 
-=================================  =========  ======================  ========  ========  =========  ========  =====  ==========
-Run                                Level      Stage reached           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
-=================================  =========  ======================  ========  ========  =========  ========  =====  ==========
-2026-12-23 hard keep-out strips    mcfe_chan  repair                  +62.6     0         -6.2       --        --     4,922.5
-2026-12-23 first placement         mcfe_chan  detailed placement      +83.1     0         -6.3       --        --     4,928.6
-2026-12-23 early sign-off          mcfe_chan  early sign-off          --        --        --         --        --     --
-2026-12-23 hold in func only       mcfe_chan  tree repair             +32.5     0         -90.1      --        --     5,268.3
-2026-12-23 RVT fillers only        mcfe_chan  detailed route          +61.6     0         +8.5       0         0      --
-2026-12-23 first route             mcfe_chan  GDS                     +75.1     0         +8.1       0         0      5,361.8
-2026-12-23 port buffers            mcfe_chan  GDS                     +57.8     0         +8.0       0         0      5,367.6
-2026-12-23 equivalence             mcfe_chan  detailed placement      --        --        --         --        --     --
-2026-12-23 sign-off                mcfe_chan  sign-off                +61.6     0         +7.6       0         0      5,367.6
-2026-12-23 ring scan output        mcfe_chan  sign-off, timing only   +65.3     0         +8.2       0         0      5,358.7
-2026-12-24 scan enable at 941 ps   mcfe_top   detailed placement      -374.9    -59,200   +20.4      --        --     13,810.9
-2026-12-24 first placement         mcfe_top   detailed placement      +45.2     0         +21.8      --        --     14,202.7
-2026-12-24 clock tree trial        mcfe_top   tree repair             +0.3      0         +1.0       --        --     15,023.6
-2026-12-24 regfile pins off track  mcfe_top   global route            +8.7      0         +5.1       0         --     15,618.9
-2026-12-24 abutting bias SRAMs     mcfe_top   GDS                     +20.9     0         +3.5       0         2      15,483.3
-2026-12-24 clean route             mcfe_top   GDS                     +35.4     0         +4.8       0         0      15,643.5
-2026-12-24 top timing sign-off     mcfe_top   sign-off, timing only   +35.0     0         +5.6       0         0      15,643.5
-2026-12-24 partition rebuild       mcfe_chan  GDS                     +59.1     0         +7.1       0         0      5,377.7
-2026-12-24 partition sign-off      mcfe_chan  sign-off                +60.1     0         +7.4       0         0      5,377.7
-2026-12-24 receiver change         mcfe_top   GDS                     +38.6     0         +6.0       0         0      16,375.2
-2026-12-24 placement reach         mcfe_top   GDS                     +33.5     0         +5.9       0         0      16,330.3
-2026-12-24 clean, placed views     mcfe_top   clock tree (stopped)    --        --        --         --        --     --
-2026-12-24 clean, scan by place    mcfe_top   GDS, hold cap missed    +47.1     0         +7.1       0         0      16,449.0
-2026-12-24 clean, leaf order       mcfe_chan  sign-off                +54.7     0         +9.7       0         0      5,285.7
-2026-12-24 clean, leaf order       mcfe_top   sign-off                +21.3     0         +2.3       0         0      15,382.5
-2026-12-24 clean, hold margin 15   mcfe_top   sign-off                +24.1     0         +1.8       0         0      15,376.6
-2026-12-24 pick-order bench        mcfe_chan  sign-off PASS           +54.7     0         +9.7       0         0      5,285.7
-2026-12-24 crossing fences         mcfe_top   GDS, own clock check    +27.9     0         +3.7       0         0      15,746.5
-2026-12-24 fenced, clean           mcfe_chan  sign-off PASS           +54.7     0         +9.7       0         0      5,285.7
-2026-12-24 fenced, clean           mcfe_top   sign-off OPEN (sdc)     +29.3     0         +3.7       0         0      15,746.5
-2026-12-24 corrected limits        mcfe_top   sign-off PASS           +29.3     0         +3.7       0         0      15,746.5
-2026-12-24 constraints re-read     mcfe_chan  global route (stopped)  -94.3     --        --         --        --     --
-2026-12-24 wires first, no ECO     mcfe_chan  GDS                     +114.2    0         +10.3      0         0      5,369.9
-2026-12-24 wires first, no ECO     mcfe_top   GDS                     +60.5     0         +6.3       0         0      16,125.4
-2026-12-24 ECO at 10 ps, clean     mcfe_chan  sign-off PASS           +116.0    0         +9.5       0         0      5,369.9
-2026-12-24 ECO at 10 ps, clean     mcfe_top   sign-off FAIL (cross.)  --        --        --         0         0      16,169.8
-2026-12-24 scan entry first        mcfe_top   sign-off PASS           +55.9     0         +9.3       0         0      16,169.8
-2026-12-25 CI, one bench process    both       CI pass, 2,419 s        --        --        --         --        --     --
-2026-12-25 CI, tasks out of line    both       CI FAIL (bench)         --        --        --         --        --     --
-2026-12-25 CI, a process per run    both       CI pass, 1,412 s        --        --        --         --        --     --
-2026-12-25 CI, top at six jobs      both       CI pass, 1,101 s        --        --        --         --        --     --
-2026-12-25 CI alone, 15 cores       both       CI pass, 735 s          --        --        --         --        --     --
-2026-12-25 one make signoff        mcfe_chan  sign-off PASS           +116.0    0         +9.5       0         0      5,369.9
-2026-12-25 one make signoff        mcfe_top   sign-off PASS           +55.9     0         +9.3       0         0      16,169.8
-2026-12-25 release run             mcfe_chan  sign-off PASS, release  +116.0    0         +9.5       0         0      5,369.9
-2026-12-25 release run             mcfe_top   sign-off PASS, release  +55.9     0         +9.3       0         0      16,169.8
-2026-12-25 CI beside release       both       CI pass, 1,132 s        --        --        --         --        --     --
-=================================  =========  ======================  ========  ========  =========  ========  =====  ==========
+===================================  ============  ======================  ========  ========  =========  ========  ===  ==========
+Run                                  Level         Stage reached           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+===================================  ============  ======================  ========  ========  =========  ========  ===  ==========
+2026-12-23 hard keep-out strips      mcfe_chan     repair                  +62.6     0         -6.2       --        --   4,922.5
+2026-12-23 first placement           mcfe_chan     detailed placement      +83.1     0         -6.3       --        --   4,928.6
+2026-12-23 early sign-off            mcfe_chan     early sign-off          --        --        --         --        --   --
+2026-12-23 hold in func only         mcfe_chan     tree repair             +32.5     0         -90.1      --        --   5,268.3
+2026-12-23 RVT fillers only          mcfe_chan     detailed route          +61.6     0         +8.5       0         0    --
+2026-12-23 first route               mcfe_chan     GDS                     +75.1     0         +8.1       0         0    5,361.8
+2026-12-23 port buffers              mcfe_chan     GDS                     +57.8     0         +8.0       0         0    5,367.6
+2026-12-23 equivalence               mcfe_chan     detailed placement      --        --        --         --        --   --
+2026-12-23 sign-off                  mcfe_chan     sign-off                +61.6     0         +7.6       0         0    5,367.6
+2026-12-23 ring scan output          mcfe_chan     sign-off, timing only   +65.3     0         +8.2       0         0    5,358.7
+2026-12-24 scan enable at 941 ps     mcfe_top      detailed placement      -374.9    -59,200   +20.4      --        --   13,810.9
+2026-12-24 first placement           mcfe_top      detailed placement      +45.2     0         +21.8      --        --   14,202.7
+2026-12-24 clock tree trial          mcfe_top      tree repair             +0.3      0         +1.0       --        --   15,023.6
+2026-12-24 regfile pins off track    mcfe_top      global route            +8.7      0         +5.1       0         --   15,618.9
+2026-12-24 abutting bias SRAMs       mcfe_top      GDS                     +20.9     0         +3.5       0         2    15,483.3
+2026-12-24 clean route               mcfe_top      GDS                     +35.4     0         +4.8       0         0    15,643.5
+2026-12-24 top timing sign-off       mcfe_top      sign-off, timing only   +35.0     0         +5.6       0         0    15,643.5
+2026-12-24 partition rebuild         mcfe_chan     GDS                     +59.1     0         +7.1       0         0    5,377.7
+2026-12-24 partition sign-off        mcfe_chan     sign-off                +60.1     0         +7.4       0         0    5,377.7
+2026-12-24 receiver change           mcfe_top      GDS                     +38.6     0         +6.0       0         0    16,375.2
+2026-12-24 placement reach           mcfe_top      GDS                     +33.5     0         +5.9       0         0    16,330.3
+2026-12-24 clean, placed views       mcfe_top      clock tree (stopped)    --        --        --         --        --   --
+2026-12-24 clean, scan by place      mcfe_top      GDS, hold cap missed    +47.1     0         +7.1       0         0    16,449.0
+2026-12-24 clean, leaf order         mcfe_chan     sign-off                +54.7     0         +9.7       0         0    5,285.7
+2026-12-24 clean, leaf order         mcfe_top      sign-off                +21.3     0         +2.3       0         0    15,382.5
+2026-12-24 clean, hold margin 15     mcfe_top      sign-off                +24.1     0         +1.8       0         0    15,376.6
+2026-12-24 pick-order bench          mcfe_chan     sign-off PASS           +54.7     0         +9.7       0         0    5,285.7
+2026-12-24 crossing fences           mcfe_top      GDS, own clock check    +27.9     0         +3.7       0         0    15,746.5
+2026-12-24 fenced, clean             mcfe_chan     sign-off PASS           +54.7     0         +9.7       0         0    5,285.7
+2026-12-24 fenced, clean             mcfe_top      sign-off OPEN (sdc)     +29.3     0         +3.7       0         0    15,746.5
+2026-12-24 corrected limits          mcfe_top      sign-off PASS           +29.3     0         +3.7       0         0    15,746.5
+2026-12-24 constraints re-read       mcfe_chan     global route (stopped)  -94.3     --        --         --        --   --
+2026-12-24 wires first, no ECO       mcfe_chan     GDS                     +114.2    0         +10.3      0         0    5,369.9
+2026-12-24 wires first, no ECO       mcfe_top      GDS                     +60.5     0         +6.3       0         0    16,125.4
+2026-12-24 ECO at 10 ps, clean       mcfe_chan     sign-off PASS           +116.0    0         +9.5       0         0    5,369.9
+2026-12-24 ECO at 10 ps, clean       mcfe_top      sign-off FAIL (cross.)  --        --        --         0         0    16,169.8
+2026-12-24 scan entry first          mcfe_top      sign-off PASS           +55.9     0         +9.3       0         0    16,169.8
+2026-12-25 CI, one bench process     both          CI pass, 2,419 s        --        --        --         --        --   --
+2026-12-25 CI, tasks out of line     both          CI FAIL (bench)         --        --        --         --        --   --
+2026-12-25 CI, a process per run     both          CI pass, 1,412 s        --        --        --         --        --   --
+2026-12-25 CI, top at six jobs       both          CI pass, 1,101 s        --        --        --         --        --   --
+2026-12-25 CI alone, 15 cores        both          CI pass, 735 s          --        --        --         --        --   --
+2026-12-25 one make signoff          mcfe_chan     sign-off PASS           +116.0    0         +9.5       0         0    5,369.9
+2026-12-25 one make signoff          mcfe_top      sign-off PASS           +55.9     0         +9.3       0         0    16,169.8
+2026-12-25 release run               mcfe_chan     sign-off PASS, release  +116.0    0         +9.5       0         0    5,369.9
+2026-12-25 release run               mcfe_top      sign-off PASS, release  +55.9     0         +9.3       0         0    16,169.8
+2026-12-25 CI beside release         both          CI pass, 1,132 s        --        --        --         --        --   --
+2026-12-25 hash ECO, fill windows    mcfe_top_eco  ECO (stopped, DPL)      -230.4    --        +10.2      --        --   --
+2026-12-25 hash ECO, fill runs       mcfe_top_eco  GDS, own checks pass    +60.3     0         +10.3      0         0    16,171.5
+2026-12-25 ECO sign-off, working     mcfe_top_eco  sign-off PASS           +55.2     0         +10.5      0         0    16,171.5
+2026-12-25 CI trial, 3 cores         both          CI pass, 3,147 s        --        --        --         --        --   --
+2026-12-25 release 1.1 make signoff  mcfe_chan     sign-off PASS           +116.0    0         +9.5       0         0    5,369.9
+2026-12-25 release 1.1 make signoff  mcfe_top      equivalence, 1.0 RTL    --        --        --         --        --   --
+2026-12-25 release 1.1 make signoff  mcfe_top_eco  sign-off PASS           +55.2     0         +10.5      0         0    16,171.5
+2026-12-25 release bars, working     mcfe_chan     sign-off PASS, release  +116.0    0         +9.5       0         0    5,369.9
+2026-12-25 release bars, working     mcfe_top_eco  sign-off PASS, release  +55.2     0         +10.5      0         0    16,171.5
+2026-12-25 CI trial, 9 cores         both          CI pass, 949 s          --        --        --         --        --   --
+===================================  ============  ======================  ========  ========  =========  ========  ===  ==========
 
 Records:
 
@@ -98,3 +108,9 @@ Records:
 - *Release 1.0, 2026-12-25*: the release run, one ``make signoff`` with ``--release`` from a clean
   checkout of 874c71b, both levels signed off under the release bars with the project's checks, the
   ``make handoff`` that followed, and CI beside it.
+- *Release 1.1 hash ECO, 2026-12-25*: the testbench phase of buffers 4 GB apart and its failure on
+  release 1.0's RTL, every place in the bench that folds an address, the ECO stage's first run with
+  its new cells far from their drivers and the one that stands, and the ECO level's sign-off on the
+  working build.
+- *Release 1.1, 2026-12-25*: one ``make signoff`` from a clean checkout that signs off the partition
+  and the ECO's top, the release bars on the ECO's top, the hand-off of the ECO's database, and CI.

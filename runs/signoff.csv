@@ -45,3 +45,27 @@ mcfe_top,setup_slack_ns,0.055932
 mcfe_top,synth_cells,53449
 mcfe_top,timed_endpoints,105162
 mcfe_top,wire_length_um,1.25903e+06
+mcfe_top_eco,bench_alias_read_gbps,59.46
+mcfe_top_eco,bench_allread_gbps,59.52
+mcfe_top_eco,bench_allwrite_gbps,53.93
+mcfe_top_eco,bench_full_chan_from_ns,3676.6
+mcfe_top_eco,bench_full_chan_to_ns,4425.6
+mcfe_top_eco,bench_full_link_from_ns,1227.1
+mcfe_top_eco,bench_full_link_to_ns,3290.7
+mcfe_top_eco,bench_onechannel_write_beat_pct,32.6
+mcfe_top_eco,bench_read_return_ns,9.877
+mcfe_top_eco,bench_request_latency_ns,14.289
+mcfe_top_eco,bench_sustained_gbps,59.2
+mcfe_top_eco,cell_area_um2,16171.5
+mcfe_top_eco,core_area_um2,78579.9
+mcfe_top_eco,die_area_um2,79806
+mcfe_top_eco,excepted_endpoints,1512
+mcfe_top_eco,exceptions,15
+mcfe_top_eco,hold_slack_ns,0.010453
+mcfe_top_eco,max_delays_ns,10.941
+mcfe_top_eco,period_ns,0.941
+mcfe_top_eco,power_mw,306.061
+mcfe_top_eco,setup_slack_ns,0.055214
+mcfe_top_eco,synth_cells,53382
+mcfe_top_eco,timed_endpoints,105162
+mcfe_top_eco,wire_length_um,1.25957e+06

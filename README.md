@@ -9,62 +9,86 @@ holds 36 SRAMs and four copies of the partition `mcfe_chan`, six clocks and two 
 
 <img src="doc/images/mcfe_top_routed.png" width="300" alt="mcfe_top after routing">
 
-The picture is the release run's routed top (`make picture`, from the final stage's image): the bias SRAMs on the west
-edge, each channel's eight regfiles in its band with its crossing unit's fence west of them, and the
-four partitions stacked on the east edge.
+The picture is the released top as the ECO leaves it (`make picture`, from the ECO level's image): the
+bias SRAMs on the west edge, each channel's eight regfiles in its band with its crossing unit's fence
+west of them, and the four partitions stacked on the east edge. The ECO's ten gates do not show at
+this scale.
 
 ## Status
 
-This is release 1.0, and both levels are signed off. One `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of commit 874c71b, with an empty environment and build folder, built both levels to GDS
-with the ECO stage and gave **SIGNOFF PASS** under the release bars for the partition `mcfe_chan` (28 passed) and
-for the top `mcfe_top` (30 passed), and all seven of the project's own checks passed. `make handoff`
-then built every hand-off view of both levels in the same checkout. `signoff/pending` is empty. The run
-is recorded in *Release 1.0, 2026-12-25* (runs folder), and every figure below comes from it unless its
-row names another run. The commits after 874c71b change only documents and records, so every
-result of the run holds for the release.
+This is release 1.1. It is release 1.0's partition and release 1.0's routed top with one change, made
+as an ECO: the channel and bank hash fold A[35:32] in (*pavonite-mcfe specification*, section
+Release 1.1). Release 1.0 sent addresses that differ only in A[35:32] to one channel and one bank,
+so buffers 4 GB or 16 GB apart read at one channel's rate (27.2 GB/s). The ECO is the build level
+`mcfe_top_eco`: `eco/` holds the RTL and testbench patches, which the build applies to a copy, and
+`flow/stages/hash_eco.tcl` adds ten XOR and XNOR gates in front of the channel and bank folds of
+release 1.0's routed database, places them in the fill next to their drivers and loads with every
+other cell where it stands, routes the 22 nets that it touched and refills. No repair was needed.
+Release 1.0's RTL, testbench and scripts are unchanged, and `make` still builds its top as the
+ECO's start.
 
-Run for the release: the whole sign-off of both levels with `--release` (lock, function, logic, layout,
-decks, timing and project checks, figures compared with the record), the project's seven checks (scan
-shift and four-state reset on the final netlists among them), `make handoff`, CI on a clean clone, the
-protocol models (`make model`), the bench in the four-state simulator and `make power-loads` on the
-release layouts. Not run for the release: timing with real memory views, a capture mode with test
-patterns, and dynamic IR.
+One `make signoff` from a clean checkout of commit c96cd19, with an empty environment, HOME and build
+folder, built the partition and release 1.0's top to GDS from the unpatched sources, proved release
+1.0's placed top equal to its RTL, made the ECO on that top and gave **SIGNOFF PASS** for the
+partition `mcfe_chan` (27 passed) and for the ECO's top `mcfe_top_eco` (30 passed, its frozen
+ports, pins, pin order, outline, clock tree and placement unchanged), and all seven of the project's own checks passed on the released layouts. It ran
+from 16:36 to 20:05 on 2026-12-25 and wrote runs/signoff.csv, equal row for row to the
+working build's run. `signoff run --release` then passed on both levels in the working build, whose
+release 1.0 databases are those of release 1.0's run and whose ECO level equals the clean run's:
+`mcfe_chan` 28 passed and `mcfe_top_eco` 31 passed, every figure within the record. `make handoff` then built every hand-off view of the partition and of the ECO's top in the same clone (moved to a553c4f, whose hand-off extracts its SPEF as the sign-off does). `signoff/pending` is empty. The runs are recorded in
+*Release 1.1, 2026-12-25* and *Release 1.1 hash ECO, 2026-12-25*. The top's figures below come from
+the ECO's sign-off, and the partition's from its run in the same make signoff, which repeated
+release 1.0's figures. Rows that name release 1.0's run keep its figures where they still hold.
+The commits after c96cd19 change the hand-off's extraction, the lines that the ECO stage prints,
+documents and records, and none of them changes what a stage or a check computes.
+
+Run for release 1.1: the whole sign-off of both levels (lock, function, logic with the frozen check,
+layout, decks, timing and project checks), the project's seven checks on the ECO's layout, the
+release bars, `make handoff` and a CI trial. Not run for release 1.1: `make power-loads` on the
+ECO's layout, the protocol models (unchanged, and independent of the hash), timing with real memory
+views, a capture mode with test patterns, and dynamic IR.
 
 Open and weak points:
 
-- The top's mutants are at their bar in the release run, 26 of 30 (86.7%). The four survivors are argued
-  to be unreachable by a short test or equivalent by reading the RTL, not by proof (*Mutant survivors and
-  full-load windows, 2026-12-25*), and the bench's new reset sweeps caught none of them. A clean re-run of
-  release 1.0 at c75d234 (`make signoff` alone on the machine, ended 15:56 on 2026-12-25) repeated every
-  other sign-off figure of this README, and caught 27 of 30 of the top's mutants with two proved equivalent (90%).
-  Mutant 10 (`g_band[3].u_xing.u_side.write` stuck at 1 in the fill of row 2) was proved equivalent there
-  and survived in the release run, which had CI running beside it. The sign-off counts a proof still open
-  after about a minute as a survivor, so whether this one finishes depends on the run. The table keeps
-  the release run's figure.
+- The top's mutants are at their bar, 26 of 30 (86.7%), in release 1.0's run and again in the ECO's
+  sign-off, with the same four survivors (1, 10, 12 and 23) and 19 of 20 in control. The survivors
+  are argued to be unreachable by a short test or equivalent by reading the RTL, not by proof
+  (*Mutant survivors and full-load windows, 2026-12-25*). A clean re-run of release 1.0 at c75d234
+  (`make signoff` alone on the machine, ended 15:56 on 2026-12-25) caught 27 of 30 of the top's
+  mutants with two proved equivalent (90%). Mutant 10 (`g_band[3].u_xing.u_side.write` stuck at 1
+  in the fill of row 2) was proved equivalent there and survived in the release run, which had CI
+  running beside it. The sign-off counts a proof still open after about a minute as a survivor, so
+  whether this one finishes depends on the run. Each figure stays with its run.
 - clk_link's insertion is 330.4 ps against 350 ps.
-- In shift the chiplet may skew the clock ports by only 21 ps (hold from `clk_ring` to `clk_ch0`).
-- Every path through a macro rests on a typical-only model and is an estimate.
-- The hand-off's own timing sessions read the top 4.6 ps better in setup and 1.2 ps better in hold than
-  the sign-off. The sign-off's figures stand, and the cause was not traced.
+- In shift the chiplet may skew the clock ports by only 22 ps (hold of 22.9 ps from `clk_ch0` to `clk_link` and from `clk_ring` to `clk_ch0` at FF, in the hand-off's sessions).
+- Every path through a macro rests on a typical-only model and is an estimate, and so is the macro
+  share of the power (below).
+- The hand-off's timing sessions and the sign-off pick the register of a clock's mean arrival, from
+  which the port budgets count, each on its own, so their hold at FF can differ by up to about 1.4 ps
+  on the same SPEF (*pavonite-mcfe integration*, section Hand-off views). The sign-off's figures are
+  the block's margins.
+- The testbench's phase of buffers 4 GB apart gives a port rate. The controller model charges
+  nothing for a row change, so the bank spread is checked per request and not measured as
+  throughput.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Sustained throughput (bench `workload`) | ≥ 51.0 GB/s | 59.20 GB/s | top sign-off bench |
+| Sustained throughput (bench `workload`) | ≥ 51.0 GB/s | 59.20 GB/s | ECO sign-off bench |
+| Buffers 4 GB apart, reads at the ports (bench `allread`, first phase) | ≥ 51.0 GB/s (ECO goal) | 59.46 GB/s, each channel exactly a quarter, every bank as the fold gives; 27.24 GB/s on release 1.0's RTL | ECO sign-off bench |
 | Request latency, west to east | ≤ 15.995 ns (7 link + 8 channel clocks) | 14.289 ns | bench `latency` |
 | Read return, east to west | ≤ 12.467 ns (5 channel + 7 link clocks) | 9.877 ns | bench `latency` |
-| All-write stream (review finding 6) | about the full link | 54.02 GB/s | bench `allwrite` |
+| All-write stream (review finding 6) | about the full link | 53.93 GB/s (54.02 GB/s in release 1.0) | bench `allwrite` |
 | Testbench runs | all pass | 19 of 19 items at the top, 15 of 15 at the partition, RTL and both netlists | sign-off bench and gatesim |
-| Coverage | 90% lines and branches | top 99.93% / 99.83%, partition 100% / 100% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% in control | top 26 of 30 (86.7%) / 19 of 20 (95%), partition 29 of 30 / 20 of 20 | sign-off mutants |
+| Coverage | 90% lines and branches | top 99.93% / 99.83% on the patched copy, partition 100% / 100% | sign-off coverage |
+| Mutants caught | 85% of 30, 70% in control | top 26 of 30 (86.7%) / 19 of 20 (95%) on the patched copy, partition 29 of 30 / 20 of 20 | sign-off mutants |
 | Partition size | 27,000 cells planned | 27,676 synthesized at QUEUE_DEPTH 48, 27,671 counted by the size check | sign-off size |
-| Top size (own logic) | 54,000 planned, 81,000 allowed | 53,449 synthesized, 53,399 counted by the size check | sign-off size |
+| Top size (own logic) | 54,000 planned, 81,000 allowed | 53,382 synthesized from the patched copy, 53,350 counted by the size check (release 1.0: 53,449 and 53,399) | ECO sign-off size |
 | Whole block | about 126,000 placed cells | 164,051 synthesized, 232,047 placed | specification, RTL freeze (layouts of 8a0913c) |
 | Partition setup, clk_ch 1.176 ns at SS | ≥ 0 | +116.0 ps | partition sign-off |
 | Partition hold, SS and FF, func and shift | ≥ 0 | +9.5 ps (FF) | partition sign-off |
-| Top setup, clk_link 0.941 ns at SS | ≥ 0 | +55.9 ps (bias SRAM into `u_route`, timed with the partition's views) | top sign-off |
-| Top hold, SS and FF, func and shift | ≥ 0 | +9.3 ps (FF, link input ports) | top sign-off |
-| Flat timing across the hierarchy, both modes | ≥ 0 | setup +60.5 ps, hold +10.3 ps (FF, inside `u_chan1`) | own check |
+| Top setup, clk_link 0.941 ns at SS | ≥ 0 | +55.2 ps (bias SRAM into `u_route`, timed with the partition's views; +55.9 ps in release 1.0) | ECO sign-off |
+| Top hold, SS and FF, func and shift | ≥ 0 | +10.5 ps (FF, link input ports; +9.3 ps in release 1.0) | ECO sign-off |
+| Flat timing across the hierarchy, both modes | ≥ 0 | setup +60.3 ps, hold +10.1 ps (FF, link input ports) | own check on the ECO's layout |
 | Clock skew within a level | 80 ps | partition 26.7 ps, top 46.4 ps (clk_link), at SS | own check |
 | Clock skew across the hierarchy | 100 ps | 51.4 ps (clk_ch1) | own check |
 | Insertion delay within a level | 350 ps | partition 255.0 ps; top 330.4 ps on clk_link, 290.0 to 311.9 ps on the channel clocks | own check |
@@ -74,10 +98,12 @@ Open and weak points:
 | Start utilization | 52% partition, 53% top | 52.0%; 52.7% beside the partition stack | floorplan check |
 | Channels between partitions | ≤ 12 um | 11.88 um | own check |
 | Die area (goal) | 8,450 um2 partition, 79,807 um2 top | 8,449.1 um2; 79,806 um2 | sign-off goals |
-| Power, sustained workload at TT | -- | partition 4.34 mW, top 306.0 mW (split below) | sign-off power |
-| Power at full load (all-read, all-write) | -- | partition 7.20 mW all-read, 6.81 mW all-write (channel 0 alone); top 303.0 mW all-read, 311.4 mW all-write (link at its full rate) | `make power-loads` on the release layouts |
+| Power, sustained workload at TT | -- | partition 4.34 mW, top 306.1 mW (split below) | sign-off power |
+| Power at full load (all-read, all-write) | -- | partition 7.20 mW all-read, 6.81 mW all-write (channel 0 alone); top 303.0 mW all-read, 311.4 mW all-write (link at its full rate) | `make power-loads` on release 1.0's layouts, not rerun on the ECO's |
 | Static IR drop, sustained workload | 1% partition, 2% top | 0.26%, 1.40% | sign-off ir |
-| Static IR drop, full load | 1% partition, 2% top | partition 0.26% in both runs; top 1.41% all-read and all-write | `make power-loads` on the release layouts |
+| ECO: frozen ports, pins, pin order, outline, clock tree, placement | unchanged | all unchanged | ECO sign-off frozen |
+| ECO: cells added, removed, moved; nets rerouted (goals) | ≤ 12, 0, 0; ≤ 36 | 10, 0, 0 (0 resized); 34 | ECO sign-off goals |
+| Static IR drop, full load | 1% partition, 2% top | partition 0.26% in both runs; top 1.41% all-read and all-write | `make power-loads` on release 1.0's layouts |
 | Scan shift, reset X | every chain shifts; no unknown control output | 20 chains at the top (16 through the partitions) and 4 in the partition, 0 errors; RTL and final netlists, 0 unknown | own checks |
 | DRC, LVS, routing | clean | pass at both levels, 0 router violations | sign-off |
 | Die outline | about 1.3:1 | 247.968 x 321.840 um (1.30:1); partition 128.250 x 65.880 um | floorplan |
@@ -85,7 +111,7 @@ Open and weak points:
 Paths through the regfiles and SRAMs rest on their typical-only models with a 10% derate, and the
 top is timed with the partition's views, so the top's timing figures are estimates.
 
-The top's power in the release run's sign-off (run `test=workload,seed=1`, func, TT) splits as follows.
+The top's power in release 1.0's sign-off (run `test=workload,seed=1`, func, TT) splits as follows. The ECO's sign-off gives the same split within 0.1 mW (306.1 mW in all).
 
 | share | power | of the top |
 |---|---|---|
@@ -108,7 +134,12 @@ rather than its own full-load figure.
 
 The bench's `latency` run measures both bounds of the specification in ns of simulated time, over
 isolated requests at random clock phases: 14.289 ns against 15.995 ns from the west port to the east
-port, and 9.877 ns against 12.467 ns back. Its `workload` run sustains 59.20 GB/s against 51.0 GB/s.
+port, and 9.877 ns against 12.467 ns back. Its `workload` run sustains 59.20 GB/s against 51.0 GB/s. With the release 1.1 patch, the
+`allread` run opens with sixteen buffers 4 GB apart read at 24 offsets, and checks that each request
+leaves on the channel and with the bank that the new folds give, that each offset's sixteen lines
+take four channels and four banks in each, and that each channel takes exactly a quarter. It reads
+59.46 GB/s at the ports. `allwrite` writes the same kind of set with the same checks. On release
+1.0's RTL the phase fails, at one channel's 27.24 GB/s (*Release 1.1 hash ECO, 2026-12-25*).
 The reset tests are the runs `reset_link`, `reset_chan`, `reset_ring` and `reset_all`: each reset
 alone in mid-traffic, an access in the first cycle after each reset ends, every reset at its minimum
 length of 40 ns alone and together from a state left by random traffic, and the resets alone and
@@ -133,23 +164,28 @@ The test command is
 
     make ci
 
-It runs the sources' sign-off checks of both levels (lock, design description, the testbench, coverage
-and mutants) beside the partition's flow through placement with its floorplan and placement checks,
-then the equivalence of the placed partition with its RTL, the top's synthesis and the early sign-off
-of both levels, and ends with a line that counts passed and failed steps, with each step's time. A
-clean clone of a4f9b13 passed it in 1,132 s beside the release run (*Release 1.0, 2026-12-25*); alone on the
-machine's 15 cores an earlier clone took 735 s.
+It makes the patched copy of the sources and runs the sign-off checks of the released sources (lock,
+design description, the testbench, coverage and mutants) for the partition and for the ECO's top,
+beside the partition's flow through placement with its floorplan and placement checks, then the
+equivalence of the placed partition with its RTL, the synthesis of the patched copy and the early
+sign-off of both released levels, and ends with a line that counts passed and failed steps, with
+each step's time. A clean clone of a553c4f passed it in 949 s beside the release bars' run on the
+working build (*Release 1.1, 2026-12-25*).
 
-`make signoff` builds both levels from the committed files to GDS, with an ECO stage on each routed
-database that repairs what is left below its margins in the sign-off's own conditions, runs the
-`signoff` command on each (partition first, with `--record` unless `SIGNOFF_FLAGS` says otherwise)
-and then the project's own checks, and names every target that failed. `make handoff` builds, from
-each level's routed database, the GDS, LEF, Liberty at three corners, netlist, SPEF, the constraints
-of both modes and the hold-buffer report with the worst slack of each mode at SS and FF, in
-`build/handoff`. `make power-loads` runs the sign-off's power and IR checks on each level's full load.
-`make route-LEVEL`, `views-LEVEL` and `place-LEVEL` build single steps, and `make model` runs the
-protocol models, which are not part of CI. Stages are redone when the content of their inputs
-changes, and results go to `build/`.
+`make signoff` builds the partition and release 1.0's top from the committed files to GDS, with an ECO
+stage on each routed database that repairs what is left below its margins in the sign-off's own
+conditions, proves release 1.0's placed top equal to its RTL, builds the ECO level
+(`make route-mcfe_top_eco`) on release 1.0's routed top, and runs the `signoff` command on the
+partition and on the ECO's top (with `--record` unless `SIGNOFF_FLAGS` says otherwise) and then the
+project's own checks on the released layouts, and names every target that failed. Release 1.0's own
+sign-off stays on record and is not rerun (`make signoff-mcfe_top` runs it). `make handoff` builds,
+from the partition's and the ECO's routed databases, the GDS, LEF, Liberty at three corners,
+netlist, SPEF, the constraints of both modes and the hold-buffer report with the worst slack of
+each mode at SS and FF, in `build/handoff/mcfe_chan` and `build/handoff/mcfe_top_eco` (files named
+as the module, `mcfe_top`). `make power-loads` runs the sign-off's power and IR checks on each of
+release 1.0's levels at full load. `make route-LEVEL`, `views-LEVEL` and `place-LEVEL` build single
+steps, and `make model` runs the protocol models, which are not part of CI. Stages are redone when
+the content of their inputs changes, and results go to `build/`.
 
 The project needs the installed `signoff` command, which judges every level, and the tools listed in
 `tools/README.rst`, which also says which tool runs each step. The kit is the ASAP7 platform of the
