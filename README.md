@@ -29,18 +29,20 @@ ECO's start.
 
 One `make signoff` from a clean checkout of commit c96cd19, with an empty environment, HOME and build
 folder, built the partition and release 1.0's top to GDS from the unpatched sources, proved release
-1.0's placed top equal to its RTL, made the ECO on that top and gave **SIGNOFF PASS** for the
-partition `mcfe_chan` (27 passed) and for the ECO's top `mcfe_top_eco` (30 passed, its frozen
-ports, pins, pin order, outline, clock tree and placement unchanged), and all seven of the project's own checks passed on the released layouts. It ran
-from 16:36 to 20:05 on 2026-12-25 and wrote runs/signoff.csv, equal row for row to the
-working build's run. `signoff run --release` then passed on both levels in the working build, whose
-release 1.0 databases are those of release 1.0's run and whose ECO level equals the clean run's:
-`mcfe_chan` 28 passed and `mcfe_top_eco` 31 passed, every figure within the record. `make handoff` then built every hand-off view of the partition and of the ECO's top in the same clone (moved to a553c4f, whose hand-off extracts its SPEF as the sign-off does). `signoff/pending` is empty. The runs are recorded in
-*Release 1.1, 2026-12-25* and *Release 1.1 hash ECO, 2026-12-25*. The top's figures below come from
-the ECO's sign-off, and the partition's from its run in the same make signoff, which repeated
-release 1.0's figures. Rows that name release 1.0's run keep its figures where they still hold.
-The commits after c96cd19 change the hand-off's extraction, the lines that the ECO stage prints,
-documents and records, and none of them changes what a stage or a check computes.
+1.0's placed top equal to its RTL, made the ECO on that top and gave **SIGNOFF PASS** for the partition
+`mcfe_chan` (27 passed) and for the ECO's top `mcfe_top_eco` (30 passed, its frozen ports, pins, pin
+order, outline, clock tree and placement unchanged), and all seven of the project's own checks passed on
+the released layouts. It ran from 16:36 to 20:05 on 2026-12-25 and wrote runs/signoff.csv, equal row for
+row to the working build's run. `signoff run --release` then passed on both levels in the working build,
+whose release 1.0 databases are those of release 1.0's run and whose ECO level equals the clean run's:
+`mcfe_chan` 28 passed and `mcfe_top_eco` 31 passed, every figure within the record. `make handoff` then
+built every hand-off view of the partition and of the ECO's top in the same clone (moved to a553c4f,
+whose hand-off extracts its SPEF as the sign-off does). `signoff/pending` is empty. The runs are
+recorded in *Release 1.1, 2026-12-25* and *Release 1.1 hash ECO, 2026-12-25*. The top's figures below
+come from the ECO's sign-off, and the partition's from its run in the same make signoff, which repeated
+release 1.0's figures. Rows that name release 1.0's run keep its figures where they still hold. The
+commits after c96cd19 change the hand-off's extraction, the lines that the ECO stage prints, documents
+and records, and none of them changes what a stage or a check computes.
 
 Run for release 1.1: the whole sign-off of both levels (lock, function, logic with the frozen check,
 layout, decks, timing and project checks), the project's seven checks on the ECO's layout, the
@@ -60,7 +62,13 @@ Open and weak points:
   running beside it. The sign-off counts a proof still open after about a minute as a survivor, so
   whether this one finishes depends on the run. Each figure stays with its run.
 - clk_link's insertion is 330.4 ps against 350 ps.
-- In shift the chiplet may skew the clock ports by only 22 ps (hold of 22.9 ps from `clk_ch0` to `clk_link` and from `clk_ring` to `clk_ch0` at FF, in the hand-off's sessions).
+- In shift the chiplet may skew the clock ports by only 22 ps (hold of 22.9 ps from `clk_ch0` to
+  `clk_link` and from `clk_ring` to `clk_ch0` at FF, in the hand-off's sessions).
+- The top's worst setup path at SS, the bias SRAM into `u_route.rg_rdata[1]`, reads 0.7 ps less after
+  the ECO than in release 1.0, though no new gate is on it. The cause was not traced.
+- The hand-off's session reads the top's setup at FF 14 ps below the sign-off (265.7 against 280.1
+  ps). The two timers were seen to treat an output budget's reference register differently on release
+  1.0's layout, which may be the cause, but the path was not read.
 - Every path through a macro rests on a typical-only model and is an estimate, and so is the macro
   share of the power (below).
 - The hand-off's timing sessions and the sign-off pick the register of a clock's mean arrival, from
