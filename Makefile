@@ -41,7 +41,7 @@ block_gds = $(foreach b,$(BLOCKS_$(1)),build/$(b)/final.gds)
 GDS_ALLOW_EMPTY = fake.*
 
 # stages; CI runs the placement stages, and everything from the tree on is repaired and reported at both corners
-PLACE_STAGES = floorplan power_grid scan_swap global_place scan_stitch repair detail_place
+PLACE_STAGES = floorplan power_grid scan_swap global_place scan_stitch repair spares detail_place
 ROUTE_STAGES = clock_tree tree_repair global_route detail_route eco final
 STAGES = $(PLACE_STAGES) $(ROUTE_STAGES)
 stage_corners = $(if $(filter $(1),$(ROUTE_STAGES)),slow fast,slow)

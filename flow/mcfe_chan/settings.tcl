@@ -62,3 +62,9 @@ set flow_free_ports {scan_en}
 set scan_domain_order {clk_ch clk_ring}
 set scan_tail {clk_ring 3}
 set scan_band_height 2.0
+
+# spares
+# groups on a 30 um grid, and one more for any register left beyond 22 um, so that legalization keeps
+# every register within 25 um of a group
+set spare_pitch 30.0
+set spare_reach 22.0
