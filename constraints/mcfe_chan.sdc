@@ -20,6 +20,13 @@ create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The chiplet may skew its clock ports by up to 50 ps against each other in shift, so hold between the
+# two clocks carries that on top of the 8 ps.
+if {$sdc_mode eq "shift"} {
+    set_clock_uncertainty -hold 58 -from [get_clocks clk_ch] -to [get_clocks clk_ring]
+    set_clock_uncertainty -hold 58 -from [get_clocks clk_ring] -to [get_clocks clk_ch]
+}
+
 # scan_en is held at 0 in func and at 1 in shift, so that each mode times only its own side of the
 # scan muxes.
 set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]

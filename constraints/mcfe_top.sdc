@@ -39,6 +39,17 @@ if {$mode eq "func"} {
   foreach clock [concat $channel_clocks clk_ring] {
     set_clock_uncertainty -setup 35 [get_clocks $clock]
   }
+
+  # The chiplet may skew its clock ports by up to 50 ps against each other in
+  # shift, so hold between two different clocks carries that on top of the 8 ps.
+  set shift_clocks [concat clk_link $channel_clocks clk_ring]
+  foreach launch $shift_clocks {
+    foreach capture $shift_clocks {
+      if {$launch ne $capture} {
+        set_clock_uncertainty -hold 58 -from [get_clocks $launch] -to [get_clocks $capture]
+      }
+    }
+  }
 }
 
 # scan enable
