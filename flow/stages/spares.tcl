@@ -22,12 +22,13 @@ set spare_group {
     tielo TIELOx1_ASAP7_75t_R
 }
 set group_width 0
+set spare_masters {}
 dict for {function name} $spare_group {
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} {
         error "spares: no master $name"
     }
-    dict set masters $function $master
+    dict set spare_masters $function $master
     incr group_width [$master getWidth]
 }
 
@@ -36,6 +37,7 @@ set core [$block getCoreArea]
 set x0 [$core xMin]
 set y0 [$core yMin]
 set registers {}
+set squares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential]} {
@@ -118,7 +120,7 @@ foreach site $sites {
     set tie [odb::dbNet_create $block spare_${number}_tie]
     set left [expr {$x - $group_width / 2}]
     set y [expr {$y - $row_height / 2}]
-    dict for {function master} $masters {
+    dict for {function master} $spare_masters {
         set inst [odb::dbInst_create $block $master spare_${number}_$function]
         $inst setLocation $left $y
         $inst setPlacementStatus PLACED
@@ -148,7 +150,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "spares: %d cells, %.1f um2, %.2f%% of the standard-cell area" \
-    [expr {$number * [dict size $masters]}] $area [expr {100.0 * $area / $cell_area}]]
+    [expr {$number * [dict size $spare_masters]}] $area [expr {100.0 * $area / $cell_area}]]
 
 run_hook spares
 save_stage
