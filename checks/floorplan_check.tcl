@@ -5,7 +5,7 @@ set check_stage $::env(CHECK_STAGE)
 # targets of the specification for each level
 set targets {
     mcfe_chan {
-        utilization 52 chains 4 top_layer M5 supply_layer M5
+        utilization 52 chains 4 top_layer M5 supply_layer M5 spare_reach 25
         sides {
             right {mc_* clk_ch rst_ch_n}
             left {dq_* wb_* rb_* cr_*}
@@ -14,7 +14,7 @@ set targets {
         }
     }
     mcfe_top {
-        utilization 53 chains 4 top_layer M7 supply_layer M7
+        utilization 53 chains 4 top_layer M7 supply_layer M7 spare_reach 25
         sides {
             left {lnk_* clk_link rst_link_n}
             right {ch?_* clk_ch? rst_ch?_n}
@@ -402,6 +402,81 @@ if {$check_stage ne "floorplan"} {
         fail "chains: $chains of [dict get $target chains] chains traced, $left scan flops on none"
     } else {
         pass "chains: $chains chains, $total scan flops"
+    }
+}
+
+# spare groups: every register within reach of a spare of any group. Spares are binned on a grid as
+# wide as the reach, and each register searches rings of bins outward until no nearer spare can remain.
+if {$check_stage ne "floorplan"} {
+    set reach [dict get $target spare_reach]
+    set bin [expr {int($reach * $dbu)}]
+    set groups {}
+    set spares 0
+    set registers {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set name [$inst getName]
+        if {[string match spare_* $name]} {
+            if {![regexp {^spare_([0-9A-Za-z]+)_([0-9A-Za-z]+)$} $name -> group function]} {
+                fail "spares: $name is not named spare_<group>_<function>"
+                continue
+            }
+            dict incr groups $group
+            incr spares
+            lappend bins([expr {$x / $bin}],[expr {$y / $bin}]) $x $y
+        } elseif {![$master isBlock] && [regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+            lappend registers $name $x $y
+        }
+    }
+
+    if {$spares == 0} {
+        fail "spares: none in $design"
+    } else {
+        set grid_x [expr {[$core xMax] / $bin + 1}]
+        set grid_y [expr {[$core yMax] / $bin + 1}]
+        set far {}
+        set worst 0.0
+        foreach {name x y} $registers {
+            set column [expr {$x / $bin}]
+            set row [expr {$y / $bin}]
+            set best inf
+            for {set ring 0} {$ring <= max($grid_x, $grid_y)} {incr ring} {
+                for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+                    for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j} {
+                        if {max(abs($i - $column), abs($j - $row)) != $ring || ![info exists bins($i,$j)]} {
+                            continue
+                        }
+                        foreach {spare_x spare_y} $bins($i,$j) {
+                            set distance [expr {hypot($spare_x - $x, $spare_y - $y)}]
+                            if {$distance < $best} {
+                                set best $distance
+                            }
+                        }
+                    }
+                }
+                if {$best <= $ring * $bin} {
+                    break
+                }
+            }
+            set best [um $best]
+            set worst [expr {max($worst, $best)}]
+            if {$best > $reach} {
+                lappend far [list $name $best]
+            }
+        }
+        puts "info spares: [dict size $groups] groups, $spares cells, [expr {[llength $registers] / 3}] registers,\
+            farthest [format %.1f $worst] um from a spare"
+        if {[llength $far]} {
+            foreach entry [lrange [lsort -real -decreasing -index 1 $far] 0 4] {
+                fail "spares: [lindex $entry 0] is [format %.1f [lindex $entry 1]] um from the nearest spare"
+            }
+            fail "spares: [llength $far] registers have no spare within $reach um, the farthest [format %.1f $worst] um"
+        } else {
+            pass "spares: every register within [format %.1f $worst] um of a spare, reach $reach um"
+        }
     }
 }
 
