@@ -47,20 +47,64 @@ proc clock_root {iterm} {
     return ""
 }
 
-# hold repair names its cells hold*. the standard-cell area leaves out macros, partitions, taps,
-# end caps and fill.
+# a spare is connected once an input leaves the tie nets or its output reaches a port or a cell that
+# is no spare
+proc on_tie {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    expr {$driver ne "NULL" && [regexp {^TIE(HI|LO)} [[[$driver getInst] getMaster] getName]]}
+}
+proc spare_connected {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ![on_tie $net]} {
+            return 1
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            if {[llength [$net getBTerms]]} {
+                return 1
+            }
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![string match spare_* [[$load getInst] getName]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# hold repair names its cells hold*, and a connected spare buffer or inverter counts with them. the
+# standard-cell area leaves out macros, partitions, taps, end caps, fill and unused spares.
 set cell_area 0.0
 set holds {}
+set spare_count 0
+set spare_area 0.0
+set spares_connected 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
         continue
     }
-    set cell_area [expr {$cell_area + [area_um2 $master]}]
-    if {[string match hold* [$inst getName]]} {
+    set name [$inst getName]
+    if {[string match spare_* $name]} {
+        incr spare_count
+        set spare_area [expr {$spare_area + [area_um2 $master]}]
+        if {![spare_connected $inst]} {
+            continue
+        }
+        incr spares_connected
+        if {[passes $inst]} {
+            lappend holds $inst
+        }
+    } elseif {[string match hold* $name]} {
         lappend holds $inst
     }
+    set cell_area [expr {$cell_area + [area_um2 $master]}]
 }
+puts [format "spares: %d cells, %.1f um2, %d connected" $spare_count $spare_area $spares_connected]
 if {$cell_area == 0} {
     puts "FAIL hold buffers: $design has no standard cells in [file tail $in_db]"
     exit 1
@@ -185,6 +229,10 @@ puts $report ""
 puts $report "The hold buffers of [file tail $in_db] take [format %.2f $share]% of the level's standard-cell area"
 puts $report "([format %.1f $cell_area] um2), $verdict the cap of $cap_pct%. A buffer is counted in the first class"
 puts $report "that fits the pins at the ends of its buffer chain."
+puts $report ""
+puts $report [format "The level holds %d spare cells (%.1f um2), %d of them connected. Unused spares are left out of the" \
+    $spare_count $spare_area $spares_connected]
+puts $report "standard-cell area, and a connected spare buffer or inverter counts as a hold buffer."
 puts $report ""
 set rule "==============  =======  =========  ========="
 puts $report $rule
