@@ -37,6 +37,19 @@ if {$session_mode eq "shift"} {
                 }
             }
             puts $channel "pair $launch $capture setup [lindex $slacks 0] hold [lindex $slacks 1]"
+
+            # least hold paths of the pair, each to its own end point. A path end gives no uncertainty
+            # of its own, so it is taken as the required time less the capture clock's arrival and
+            # the check's margin, with the pessimism removal added back.
+            set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                -path_delay min -group_path_count 3 -endpoint_path_count 1]
+            foreach path $paths {
+                set uncertainty [expr {[$path data_required_time] - [$path target_clk_arrival] - [$path margin] \
+                    + [$path check_crpr]}]
+                puts $channel [list path $launch $capture [format %.1f [sta::time_sta_ui [$path slack]]] \
+                    [format %.1f [sta::time_sta_ui $uncertainty]] [get_full_name [$path startpoint]] \
+                    [get_full_name [$path endpoint]]]
+            }
         }
     }
 }
