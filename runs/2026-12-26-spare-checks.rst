@@ -2,9 +2,8 @@ Spare-cell checks and the shift hold report, 2026-12-26
 =======================================================
 
 Release 1.2 adds groups of spare gates to both levels and an allowance of 50 ps for skew between
-clock ports in shift (*pavonite-mcfe specification*, section Release 1.2). Three project scripts
-were extended for them and tried on release 1.1's layouts, on the first release 1.2 layout of the
-partition and on copies made to fail. Every run below used the command lines of the Makefile's
+clock ports in shift. Three project scripts were extended for them and tried on release 1.1's
+layouts, on the first release 1.2 layouts of both levels and on copies made to fail. Every run below used the command lines of the Makefile's
 recipes, typed out or through a check's own target, in the working build folder. None of them was a
 ``make`` run of a place or hand-off target.
 
@@ -39,9 +38,12 @@ and 2 deleted by odb it failed::
     FAIL spares: 1451 registers have no spare within 25 um, the farthest 43.1 um
 
 A search of every register against every spare on the same copy gave 43.05 um and 1,451 registers,
-as the binned search did. No top with spares existed yet, so the time at the top's size was taken on
-a copy of release 1.1's placed top with one spare-named buffer every 30 um (88 cells, 23,001
-registers). The whole placed check took 16 s against 13 s without spares, and the rule gave 21.1 um.
+as the binned search did. The first placed top of release 1.2 passed, and the whole check took 16 s
+against 13 s on release 1.1's top without spares::
+
+    info spares: 53 groups, 689 cells, 23002 registers, farthest 20.7 um from a spare
+    pass spares: every register within 20.7 um of a spare, reach 25 um
+    floorplan check: pass
 
 Spares in the hold-buffer check
 -------------------------------
@@ -123,11 +125,26 @@ readers::
 These misses are release 1.1's layout timed against the release 1.2 allowance. The respin repairs
 hold against it, which is not part of these runs.
 
+The same sessions ran on the first routed partition of release 1.2, on the SPEF that its final
+stage extracted, with ``clk_ch`` and ``clk_ring`` given 58 ps in a copy of the partition's
+constraints. Both pairs lost 50 ps and kept hold:
+
+==========  ==========  ==================  =================
+Launch      Capture     Hold at FF, 8 ps    Hold at FF, 58 ps
+==========  ==========  ==================  =================
+clk_ch      clk_ring    131.2               81.2
+clk_ring    clk_ch      100.8               50.8
+==========  ==========  ==================  =================
+
+The least path from ``clk_ring`` to ``clk_ch`` runs from ``u_ring_node.hold_addr[8]`` to
+``u_ring_node.tgt_addr[8]``.
+
 Not run
 -------
 
 ``make place-LEVEL``, ``make check-hold-buffers`` at the top and ``make handoff`` were not run as
-whole targets. No top with spares was checked, and the partition's hand-off report was not made.
+whole targets. The hold-buffer check was not run on a top with spares, which was not yet routed.
+The partition's report rests on the final stage's SPEF and not on a hand-off extraction.
 The register set of the spread rule is taken from the kit's cell names (``DFF``, ``SDF``, ``DHL``,
 ``DLL``, ``ICG``, ``ASYNC_DFF``). A spare input left on no net counts as connected, and no check
 fails on it.
