@@ -145,4 +145,26 @@ if {$sdc_mode eq "func"} {
     set_max_delay -ignore_clock_latency -to [get_pins {*sync*/first_stage*/D}] $ch_period
     # no hold check into the synchronisers in shift, as above
     set_false_path -hold -to [get_pins {*sync*/first_stage*/D}]
+
+    # Scan enable selects the scan input of every scan flop in shift, so a scan flop's functional D pin
+    # carries no data there, and hold into it from the other clock is not checked. The scan inputs,
+    # lockup latches and plain registers keep the skew allowance. The scan shift check flushes every
+    # chain with the D pins driven by the shifted state.
+    set scan_data_pins {}
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+            -filter "lib_pin_name == D"] {
+        dict set scan_data_pins [get_full_name $pin] 1
+    }
+    foreach {launch capture} {clk_ch clk_ring clk_ring clk_ch} {
+        set captured {}
+        foreach pin [all_registers -clock [get_clocks $capture] -data_pins] {
+            if {[dict exists $scan_data_pins [get_full_name $pin]]} {
+                lappend captured $pin
+            }
+        }
+        if {[llength $captured]} {
+            # functional D pins in shift, as above
+            set_false_path -hold -from [get_clocks $launch] -to $captured
+        }
+    }
 }

@@ -197,4 +197,32 @@ if {$mode eq "func"} {
     # same paths as above
     set_false_path -hold -from $lockups
   }
+} else {
+  # Scan enable selects the scan input of every scan flop in shift, so a scan
+  # flop's functional D pin carries no data there, and hold into it from another
+  # clock is not checked. The scan inputs, lockup latches and plain registers
+  # keep the skew allowance. The scan shift check flushes every chain with the
+  # D pins driven by the shifted state.
+  set scan_data_pins {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+      -filter "lib_pin_name == D"] {
+    dict set scan_data_pins [get_full_name $pin] 1
+  }
+  foreach capture $shift_clocks {
+    set captured {}
+    foreach pin [all_registers -clock [get_clocks $capture] -data_pins] {
+      if {[dict exists $scan_data_pins [get_full_name $pin]]} {
+        lappend captured $pin
+      }
+    }
+    if {![llength $captured]} {
+      continue
+    }
+    foreach launch $shift_clocks {
+      if {$launch ne $capture} {
+        # functional D pins in shift, as above
+        set_false_path -hold -from [get_clocks $launch] -to $captured
+      }
+    }
+  }
 }
