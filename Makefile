@@ -240,145 +240,15 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-# Release 1.1 changes the channel and bank hash by an ECO on release 1.0's routed top. The ECO is a
-# level of its own, with the patched copy of rtl/ and tb/, its synthesis, its layout and its views in
-# its own folder, so that nothing it writes reaches release 1.0's build.
-ECO_LEVEL = mcfe_top_eco
-ECO_BASE = mcfe_top
-ECO_DIR = build/$(ECO_LEVEL)
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = $(sort $(shell find rtl tb -type f))
-BASE_$(ECO_LEVEL) = $(ECO_BASE)
-MACROS_$(ECO_LEVEL) = $(MACROS_$(ECO_BASE))
-BLOCKS_$(ECO_LEVEL) = $(BLOCKS_$(ECO_BASE))
-$(ECO_LEVEL)_env = $($(ECO_BASE)_env) SYNTH_NETLIST=$(ECO_DIR)/synth.v REPORT_DIR=$(ECO_DIR)/reports
-
-# the released design: the partition and the top as the ECO leaves it
-RELEASE_LEVELS = mcfe_chan $(ECO_LEVEL)
-
-$(ECO_DIR)/stamps/sources.sum: FORCE
-	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES),)
-
-eco-sources: $(ECO_DIR)/src/patched
-
-$(ECO_DIR)/src/patched: $(ECO_DIR)/stamps/sources.sum
-	@echo "$(ECO_LEVEL): patched copy of rtl and tb"
-	@rm -rf $(ECO_DIR)/src
-	@mkdir -p $(ECO_DIR)/src
-	@cp -r rtl tb $(ECO_DIR)/src/
-	@for patch in $(ECO_PATCHES); do \
-		echo "$(ECO_LEVEL): $$patch"; \
-		patch -s -d $(ECO_DIR)/src -p1 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@touch $@
-
-# synthesis reads only the patched RTL, so a change of the bench alone leaves it as it is
-$(ECO_DIR)/stamps/synth.sum: FORCE $(ECO_DIR)/src/patched
-	$(call stamp,designs/$(ECO_LEVEL).json $(call design_files,$(ECO_LEVEL)) constraints/$(ECO_BASE).sdc tools/synth.tcl,$($(ECO_LEVEL)_env) $(MACROS_$(ECO_BASE)) $(BLOCKS_$(ECO_BASE)) $(KEEP_MODULES) $(DONT_USE_SYNTH))
-
-synth-$(ECO_LEVEL): $(ECO_DIR)/synth.v
-
-$(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth.sum $(ECO_DIR)/src/patched $(call block_views,$(ECO_BASE))
-	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
-	@echo "$(ECO_LEVEL): synthesis of the patched copy"
-	@$($(ECO_LEVEL)_env) RTL_FILES="$(call design_files,$(ECO_LEVEL))" MACROS="$(MACROS_$(ECO_BASE)) $(BLOCKS_$(ECO_BASE))" \
-		KEEP_MODULES="$(KEEP_MODULES)" DONT_USE_CELLS="$(DONT_USE_SYNTH)" STAGES_DIR=$(ECO_DIR)/synth_stages \
-		$(SYNTH_TOOL) > $(ECO_DIR)/logs/synth.log 2>&1 || (tail -20 $(ECO_DIR)/logs/synth.log; exit 1)
-	@grep -h "^cells\|^registers\|^area" $(ECO_DIR)/reports/synth_results.txt
-
-# The ECO starts from the database of release 1.0's GDS and reads the package for the header's layout.
-ECO_STAGE_SOURCES = flow/stages/hash_eco.tcl flow/stages/load.tcl flow/$(ECO_BASE)/settings.tcl flow/$(ECO_BASE)/eco.tcl \
-	constraints/$(ECO_BASE).sdc rtl/common/mcfe_pkg.sv $(wildcard tools/hooks/load.tcl tools/hooks/final.tcl)
-
-$(ECO_DIR)/stamps/final.sum: FORCE
-	$(call stamp,$(ECO_STAGE_SOURCES),$($(ECO_LEVEL)_env) $(DONT_USE_LAYOUT) slow fast)
-
-$(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/final.sum build/$(ECO_BASE)/final.odb
-	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
-	@echo "$(ECO_LEVEL): hash change on the routed database of $(ECO_BASE)"
-	@$($(ECO_LEVEL)_env) STAGE=final CORNERS="slow fast" OUT_DB=$@ IN_DB=build/$(ECO_BASE)/final.odb \
-		DONT_USE_CELLS="$(DONT_USE_LAYOUT)" $(LAYOUT_TOOL) -log $(ECO_DIR)/logs/hash_eco.log flow/stages/hash_eco.tcl \
-		> /dev/null || (tail -20 $(ECO_DIR)/logs/hash_eco.log; exit 1)
-	@grep "^eco:" $(ECO_DIR)/logs/hash_eco.log | grep -v " from \| at \|taken out$$"
-
-$(ECO_DIR)/final.def: $(ECO_DIR)/final.odb
-
-$(ECO_DIR)/reports/final.done: $(ECO_DIR)/final.odb build/$(ECO_BASE)/stamps/report.sum
-	@$(foreach mode,$(MODES),$($(ECO_LEVEL)_env) STAGE=final CORNERS="slow fast" IN_DB=$< SIGNOFF_MODE=$(mode) \
-		DONT_USE_CELLS="$(DONT_USE_LAYOUT)" $(LAYOUT_TOOL) -log $(ECO_DIR)/reports/final_$(mode).log \
-		flow/stages/report.tcl > /dev/null || (tail -20 $(ECO_DIR)/reports/final_$(mode).log; exit 1);)
-	@mkdir -p $(ECO_DIR)/images
-	@$($(ECO_LEVEL)_env) DESIGN=$(ECO_LEVEL) STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) \
-		-log $(ECO_DIR)/logs/final_image.log flow/stages/image.tcl > /dev/null
-	@touch $@
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def build/$(ECO_BASE)/stamps/gds.sum $(call block_gds,$(ECO_BASE))
-	@echo "$(ECO_LEVEL): gds"
-	@$(KLAYOUT) -r flow/stages/gds_merge.py -rd def_file=$(ECO_DIR)/final.def -rd out=$@ \
-		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(ECO_BASE))" -rd gds="$(CELL_GDS) $(call block_gds,$(ECO_BASE))" \
-		-rd layer_map=$(LAYER_MAP) -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(ECO_DIR)/logs/gds.log 2>&1 \
-		|| (tail -20 $(ECO_DIR)/logs/gds.log; exit 1)
-	@grep -h "^gds" $(ECO_DIR)/logs/gds.log
-
-route-$(ECO_LEVEL): $(ECO_DIR)/reports/final.done $(ECO_DIR)/final.gds
-	@tclsh checks/placement_reports.tcl $(ECO_DIR)/reports final $(MODES)
-	@tclsh checks/route_reports.tcl $(ECO_DIR)/reports $(MODES)
-
-$(ECO_DIR)/stamps/views.sum: FORCE
-	$(call stamp,flow/stages/views.tcl flow/stages/abstract.tcl flow/stages/load.tcl flow/$(ECO_BASE)/settings.tcl constraints/$(ECO_BASE).sdc constraints/$(ECO_BASE)_views.sdc,$($(ECO_LEVEL)_env))
-
-views-$(ECO_LEVEL): $(ECO_DIR)/views/$(ECO_BASE).lef $(foreach c,$(VIEW_CORNERS),$(ECO_DIR)/views/$(ECO_BASE)_$(c).lib)
-
-$(ECO_DIR)/views/$(ECO_BASE).lef: $(ECO_DIR)/final.odb $(ECO_DIR)/stamps/views.sum
-	@mkdir -p $(ECO_DIR)/views
-	@echo "$(ECO_LEVEL): abstract"
-	@$($(ECO_LEVEL)_env) STAGE=final IN_DB=$< OUT_LEF=$@ DONT_USE_CELLS="$(DONT_USE_LAYOUT)" \
-		$(LAYOUT_TOOL) -log $(ECO_DIR)/logs/abstract.log flow/stages/abstract.tcl > /dev/null \
-		|| (tail -20 $(ECO_DIR)/logs/abstract.log; exit 1)
-
-$(ECO_DIR)/views/$(ECO_BASE)_%.lib: $(ECO_DIR)/final.odb $(ECO_DIR)/stamps/views.sum
-	@mkdir -p $(ECO_DIR)/views
-	@echo "$(ECO_LEVEL): $* view"
-	@$($(ECO_LEVEL)_env) STAGE=final IN_DB=$< CORNERS=$* OUT_LIB=$@ SDC_FILE=constraints/$(ECO_BASE)_views.sdc \
-		DONT_USE_CELLS="$(DONT_USE_LAYOUT)" $(LAYOUT_TOOL) -log $(ECO_DIR)/logs/view_$*.log flow/stages/views.tcl > /dev/null \
-		|| (tail -20 $(ECO_DIR)/logs/view_$*.log; exit 1)
-
-# The frozen check compares the ECO's layout with release 1.0's, so both are built.
-signoff-$(ECO_LEVEL): route-$(ECO_LEVEL) $(ECO_DIR)/synth.v build/$(ECO_BASE)/final.def
-	signoff run signoff/$(ECO_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS)
-
-# the released top's hand-off views, named as its module, from the ECO's database
-ECO_HANDOFF_DIR = $(call handoff_dir,$(ECO_LEVEL))
-handoff-$(ECO_LEVEL): route-$(ECO_LEVEL) views-$(ECO_LEVEL) check-hold-buffers-$(ECO_LEVEL)
-	@mkdir -p $(ECO_HANDOFF_DIR)
-	@$(foreach mode,$(MODES),$($(ECO_LEVEL)_env) STAGE=final IN_DB=$(ECO_DIR)/final.odb SIGNOFF_MODE=$(mode) \
-		OUT_SDC=$(ECO_HANDOFF_DIR)/$(ECO_BASE)_$(mode).sdc \
-		$(if $(filter func,$(mode)),OUT_NETLIST=$(ECO_HANDOFF_DIR)/$(ECO_BASE).v) \
-		DONT_USE_CELLS="$(DONT_USE_LAYOUT)" $(LAYOUT_TOOL) -log $(ECO_DIR)/logs/handoff_$(mode).log \
-		flow/stages/handoff.tcl > /dev/null || (tail -20 $(ECO_DIR)/logs/handoff_$(mode).log; exit 1);)
-	@$($(ECO_LEVEL)_env) IN_DEF=$(ECO_DIR)/final.def OUT_SPEF=$(ECO_HANDOFF_DIR)/$(ECO_BASE).spef $(EXTRACT_OPENROAD) \
-		-log $(ECO_DIR)/logs/handoff_spef.log flow/stages/handoff_spef.tcl > /dev/null \
-		|| (tail -20 $(ECO_DIR)/logs/handoff_spef.log; exit 1)
-	@$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$($(ECO_LEVEL)_env) STAGE=final IN_DB=$(ECO_DIR)/final.odb \
-		SIGNOFF_MODE=$(mode) CORNERS=$(corner) SPEF_FILE=$(ECO_HANDOFF_DIR)/$(ECO_BASE).spef \
-		OUT_TIMING=$(ECO_DIR)/logs/handoff_timing_$(mode)_$(corner).txt DONT_USE_CELLS="$(DONT_USE_LAYOUT)" \
-		$(LAYOUT_TOOL) -log $(ECO_DIR)/logs/handoff_timing_$(mode)_$(corner).log flow/stages/handoff_timing.tcl \
-		> /dev/null || (tail -20 $(ECO_DIR)/logs/handoff_timing_$(mode)_$(corner).log; exit 1);))
-	@tclsh flow/stages/hold_table.tcl $(ECO_BASE) $(CHECK_DIR_$(ECO_LEVEL))/hold_buffers.rst $(ECO_HANDOFF_DIR)/$(ECO_BASE)_hold_buffers.rst \
-		$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(ECO_DIR)/logs/handoff_timing_$(mode)_$(corner).txt))
-	@cp $(ECO_DIR)/final.gds $(ECO_HANDOFF_DIR)/$(ECO_BASE).gds
-	@cp $(ECO_DIR)/views/$(ECO_BASE).lef $(foreach c,$(VIEW_CORNERS),$(ECO_DIR)/views/$(ECO_BASE)_$(c).lib) $(ECO_HANDOFF_DIR)/
-	@ls $(ECO_HANDOFF_DIR)
-
-.PHONY: eco-sources synth-$(ECO_LEVEL) route-$(ECO_LEVEL) views-$(ECO_LEVEL) signoff-$(ECO_LEVEL) handoff-$(ECO_LEVEL)
+# the released design
+RELEASE_LEVELS = mcfe_chan mcfe_top
 
 # Every released level is built and judged, partition first, and then the project's own checks, whatever
-# the earlier ones found. Release 1.0's top is built as the ECO's start and its netlist proved against
-# 1.0's RTL; its own sign-off stays on record. --record writes each run's figures to runs/signoff.csv.
+# the earlier ones found. --record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
 signoff:
 	@failed=""; \
-	for target in signoff-mcfe_chan route-$(ECO_BASE) equivalence-$(ECO_BASE) signoff-$(ECO_LEVEL) signoff-checks; do \
+	for target in $(addprefix signoff-,$(RELEASE_LEVELS)) signoff-checks; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	echo "make signoff: failed:$${failed:- none}"; \
@@ -399,8 +269,8 @@ $(foreach level,$(LEVELS),$(foreach load,$(LOADS),$(eval $(call load_rules,$(lev
 power-loads: $(foreach level,$(LEVELS),$(addprefix power-$(level)_,$(LOADS)))
 
 # the README's picture, the routed top scaled down from the final stage's image
-picture: $(ECO_DIR)/reports/final.done
-	convert $(ECO_DIR)/images/final.png -resize 400x -colors 64 PNG8:doc/images/mcfe_top_routed.png
+picture: build/mcfe_top/reports/final.done
+	convert build/mcfe_top/images/final.png -resize 400x -colors 64 PNG8:doc/images/mcfe_top_routed.png
 
 # the README's test command
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants

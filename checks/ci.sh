@@ -51,12 +51,10 @@ collect() {
     done
 }
 
-# sign-off of the released sources at both levels, beside the flow: lock, design description, bench, coverage
+# sign-off of the sources at both levels, beside the flow: lock, design description, bench, coverage
 # and mutants. the top's mutant runs are the longest step of CI, so the top gets more jobs.
-# The released top is release 1.0's with the ECO's patches, so its sources are the patched copy.
-step "patched sources mcfe_top_eco" make eco-sources
 step_background "sources mcfe_chan" signoff run signoff/mcfe_chan.toml --only "$CI_SIGNOFF_CHECKS" -j 4 --out build/ci/mcfe_chan
-step_background "sources mcfe_top_eco" signoff run signoff/mcfe_top_eco.toml --only "$CI_SIGNOFF_CHECKS" -j 6 --out build/ci/mcfe_top_eco
+step_background "sources mcfe_top" signoff run signoff/mcfe_top.toml --only "$CI_SIGNOFF_CHECKS" -j 6 --out build/ci/mcfe_top
 
 # partition flow through placement, with its placement and floorplan checks
 step "place mcfe_chan" make place-mcfe_chan
@@ -66,8 +64,8 @@ step "equivalence mcfe_chan" make equivalence-mcfe_chan
 
 # constraints and taps of both levels
 step "early mcfe_chan" signoff run signoff/mcfe_chan.toml --early build/mcfe_chan/detail_place.def --out build/ci/early_mcfe_chan
-step "synthesis mcfe_top_eco" make synth-mcfe_top_eco VIEW_STAGE=detail_place
-step "early mcfe_top_eco" signoff run signoff/mcfe_top_eco.toml --early build/mcfe_top_eco/synth.v --out build/ci/early_mcfe_top_eco
+step "synthesis mcfe_top" make synth-mcfe_top VIEW_STAGE=detail_place
+step "early mcfe_top" signoff run signoff/mcfe_top.toml --early build/mcfe_top/synth.v --out build/ci/early_mcfe_top
 
 collect
 

@@ -7,6 +7,11 @@ synth = "build/mcfe_top/synth.v"
 def = "build/mcfe_top/final.def"
 gds = "build/mcfe_top/final.gds"
 
+# buffers 4 GB apart, read at the same offsets, are held to the stated rate
+[[goal]]
+figure = "bench_alias_read_gbps"
+min = 51.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mcfe_top.sdc"]

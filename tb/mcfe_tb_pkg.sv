@@ -26,7 +26,7 @@ package mcfe_tb_pkg;
   // address map and channel hash
   function automatic int chan_of(line_t line);
     logic [1:0] channel;
-    channel = line[1:0] ^ line[7:6] ^ line[13:12] ^ line[19:18] ^ line[25:24];
+    channel = line[1:0] ^ line[7:6] ^ line[13:12] ^ line[19:18] ^ line[25:24] ^ line[27:26] ^ line[29:28];
     return int'(channel);
   endfunction
 
@@ -40,7 +40,7 @@ package mcfe_tb_pkg;
 
   function automatic int bank_of(line_t line);
     logic [4:0] bank;
-    bank = line[13:9] ^ line[18:14];
+    bank = line[13:9] ^ line[18:14] ^ {1'b0, line[29:26]};
     return int'(bank);
   endfunction
 
@@ -54,8 +54,8 @@ package mcfe_tb_pkg;
     line = '0;
     line[29:14] = 16'(row);
     line[8:2] = 7'(col);
-    line[13:9] = 5'(bank) ^ line[18:14];
-    fold = line[7:6] ^ line[13:12] ^ line[19:18] ^ line[25:24];
+    line[13:9] = 5'(bank) ^ line[18:14] ^ {1'b0, line[29:26]};
+    fold = line[7:6] ^ line[13:12] ^ line[19:18] ^ line[25:24] ^ line[27:26] ^ line[29:28];
     line[1:0] = 2'(channel) ^ fold;
     return line;
   endfunction
@@ -136,6 +136,8 @@ package mcfe_tb_pkg;
     // east side
     bit east_seen = 0;
     real t_east = 0.0;
+    int east_chan = -1;
+    int east_bank = -1;
     int east_slot = 0;
     logic [1:0] east_bias = '0;
     int wd_beats = 0;
@@ -239,6 +241,8 @@ package mcfe_tb_pkg;
     int bank = -1;
     int rows [$];
     int cols = 0;
+    line_t lines [$];
+    tb_request made [$];
     int limit = -1;
     int issued = 0;
   endclass
@@ -438,6 +442,8 @@ package mcfe_tb_pkg;
       line_t line;
       int channel;
       int choices [$];
+      if (cfg.lines.size() > 0)
+        return cfg.lines[cfg.issued % cfg.lines.size()];
       for (int c = 0; c < 4; c++)
         if (cfg.chan_mask[c])
           choices.push_back(c);
@@ -464,8 +470,12 @@ package mcfe_tb_pkg;
 
     function tb_request stream_request(tb_stream_cfg cfg);
       bit write;
+      tb_request request;
       write = !rng.chance(cfg.read_pct);
-      return new_request(write, stream_line(cfg), rng.chance(cfg.poison_pct), 4'(rng.range(0, 15)));
+      request = new_request(write, stream_line(cfg), rng.chance(cfg.poison_pct), 4'(rng.range(0, 15)));
+      if (cfg.lines.size() > 0)
+        cfg.made.push_back(request);
+      return request;
     endfunction
 
     // flit plans
@@ -1026,6 +1036,8 @@ package mcfe_tb_pkg;
         hit("east_after_reset");
       request.east_seen = 1'b1;
       request.t_east = now;
+      request.east_chan = channel;
+      request.east_bank = int'(desc[MD_BANK_LSB +: BANK_BITS]);
       request.east_slot = int'(desc[MD_SLOT_LSB +: SLOT_INDEX_BITS]);
       request.east_bias = bias;
       bias_observe(request, bias);

@@ -14,13 +14,6 @@ HOLD_CAP_PCT_mcfe_top = 10
 SCAN_CHAINS_mcfe_chan = 4
 SCAN_CHAINS_mcfe_top = 20
 
-# an ECO level is checked as the design that it changes, on its own layout and sources
-CHECK_LEVELS = $(LEVELS) $(ECO_LEVEL)
-design_of = $(or $(BASE_$(1)),$(1))
-$(foreach level,$(CHECK_LEVELS),$(eval HOLD_CAP_PCT_$(level) ?= $(HOLD_CAP_PCT_$(call design_of,$(level)))))
-$(foreach level,$(CHECK_LEVELS),$(eval SCAN_CHAINS_$(level) ?= $(SCAN_CHAINS_$(call design_of,$(level)))))
-route_reports_done = $(if $(BASE_$(1)),build/$(1)/reports/final.done,$(foreach stage,$(ROUTE_STAGES),build/$(1)/reports/$(stage).done))
-
 CHECK_CORNERS = slow typical fast
 FLAT_CORNERS = slow fast
 KIT_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
@@ -33,12 +26,12 @@ BENCH_PACKAGES = rtl/common/mcfe_pkg.sv
 # earlier stage, point CHECK_DB_LEVEL at its database and set CHECK_ESTIMATES=1, which lets the
 # timing checks run on wires estimated from the placement.
 CHECK_ESTIMATES ?= 0
-$(foreach level,$(CHECK_LEVELS),$(eval CHECK_DB_$(level) ?= build/$(level)/final.odb))
-$(foreach level,$(CHECK_LEVELS),$(eval CHECK_DIR_$(level) ?= build/$(level)/checks))
+$(foreach level,$(LEVELS),$(eval CHECK_DB_$(level) ?= build/$(level)/final.odb))
+$(foreach level,$(LEVELS),$(eval CHECK_DIR_$(level) ?= build/$(level)/checks))
 
 check_libs = $(1) $(foreach m,$(MACROS_$(2)),$(LIB_DIR)/$(m).lib)
-check_env = DESIGN=$(call design_of,$(1)) LEVEL_DB=$(CHECK_DB_$(1)) LEVEL_NETLIST=$(CHECK_DIR_$(1))/netlist.v \
-	CHECK_DIR=$(CHECK_DIR_$(1)) SDC_FILE=constraints/$(call design_of,$(1)).sdc MACROS="$(MACROS_$(1))" \
+check_env = DESIGN=$(1) LEVEL_DB=$(CHECK_DB_$(1)) LEVEL_NETLIST=$(CHECK_DIR_$(1))/netlist.v \
+	CHECK_DIR=$(CHECK_DIR_$(1)) SDC_FILE=constraints/$(1).sdc MACROS="$(MACROS_$(1))" \
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1))" \
 	CHECK_LIBS_SLOW="$(call check_libs,$(SLOW_LIBS),$(1))" \
 	CHECK_LIBS_TYPICAL="$(call check_libs,$(TYPICAL_LIBS),$(1))" \
@@ -57,22 +50,22 @@ $(CHECK_DIR_$(1))/netlist.v: $(CHECK_DB_$(1)) checks/signoff/netlist.tcl
 	@$(call check_env,$(1)) IN_DB=$$< OUT_NETLIST=$$@ $(LAYOUT_TOOL) checks/signoff/netlist.tcl \
 		> $(CHECK_DIR_$(1))/netlist.log 2>&1 || (tail -20 $(CHECK_DIR_$(1))/netlist.log; exit 1)
 
-check-scan-shift-$(1): $(CHECK_DIR_$(1))/netlist.v $(call block_netlists,$(1)) $(if $(BASE_$(1)),$(ECO_DIR)/src/patched)
+check-scan-shift-$(1): $(CHECK_DIR_$(1))/netlist.v $(call block_netlists,$(1))
 	@echo "$(1): scan shift through every chain"
-	@$(PYTHON) checks/signoff/scan_shift.py --design designs/$(1).json --netlists $$(filter %.v,$$^) \
+	@$(PYTHON) checks/signoff/scan_shift.py --design designs/$(1).json --netlists $$^ \
 		--chains $(SCAN_CHAINS_$(1)) --kit-models $(KIT_CELL_MODELS) \
 		--models $(foreach m,$(MACROS_$(1)),rtl/macros/$(m).v) --out $(CHECK_DIR_$(1))/scan_shift
 
 # on the RTL and then on the final netlists, each from unknown values
-check-reset-x-$(1): $(CHECK_DIR_$(1))/netlist.v $(call block_netlists,$(1)) $(if $(BASE_$(1)),$(ECO_DIR)/src/patched)
+check-reset-x-$(1): $(CHECK_DIR_$(1))/netlist.v $(call block_netlists,$(1))
 	@echo "$(1): control outputs after reset, four states, RTL and netlist"
 	@status=0; \
-	$(PYTHON) checks/signoff/reset_x.py --design designs/$(1).json --bench tests/cases/$(call design_of,$(1))_reset_x_tb.sv \
-		--top $(call design_of,$(1))_reset_x_tb --models $(foreach m,$(MACROS_$(1)),rtl/macros/$(m).v) \
+	$(PYTHON) checks/signoff/reset_x.py --design designs/$(1).json --bench tests/cases/$(1)_reset_x_tb.sv \
+		--top $(1)_reset_x_tb --models $(foreach m,$(MACROS_$(1)),rtl/macros/$(m).v) \
 		--library $(KIT_SEQUENTIAL_MODELS) --out $(CHECK_DIR_$(1))/reset_x || status=1; \
-	$(PYTHON) checks/signoff/reset_x.py --design designs/$(1).json --bench tests/cases/$(call design_of,$(1))_reset_x_tb.sv \
-		--top $(call design_of,$(1))_reset_x_tb --models $(foreach m,$(MACROS_$(1)),rtl/macros/$(m).v) \
-		--netlists $$(filter %.v,$$^) --packages $(BENCH_PACKAGES) --kit-models $(KIT_CELL_MODELS) \
+	$(PYTHON) checks/signoff/reset_x.py --design designs/$(1).json --bench tests/cases/$(1)_reset_x_tb.sv \
+		--top $(1)_reset_x_tb --models $(foreach m,$(MACROS_$(1)),rtl/macros/$(m).v) \
+		--netlists $$^ --packages $(BENCH_PACKAGES) --kit-models $(KIT_CELL_MODELS) \
 		--out $(CHECK_DIR_$(1))/reset_x_netlist || status=1; \
 	exit $$$$status
 
@@ -99,7 +92,7 @@ check-hold-buffers-$(1): $(CHECK_DB_$(1))
 		> $(CHECK_DIR_$(1))/hold_buffers.log 2>&1; \
 		status=$$$$?; $(SHOW_CHECK) $(CHECK_DIR_$(1))/hold_buffers.log; exit $$$$status
 
-check-route-reports-$(1): $(call route_reports_done,$(1))
+check-route-reports-$(1): $(foreach stage,$(ROUTE_STAGES),build/$(1)/reports/$(stage).done)
 	@echo "$(1): stage reports of the routed layout against their bounds"
 	@tclsh checks/placement_reports.tcl build/$(1)/reports final $(MODES)
 	@tclsh checks/route_reports.tcl build/$(1)/reports $(MODES)
@@ -117,7 +110,7 @@ check-flat-timing-$(1): $(CHECK_DIR_$(1))/netlist.v $(call block_netlists,$(1))
 	for mode in $(MODES); do \
 		for corner in $(FLAT_CORNERS); do \
 			log=$(CHECK_DIR_$(1))/flat_timing_$$$${mode}_$$$$corner.log; \
-			$(call check_env,$(1)) SIGNOFF_MODE=$$$$mode CORNER=$$$$corner FLAT_SDC_FILE=constraints/$(call design_of,$(1))_flat.sdc \
+			$(call check_env,$(1)) SIGNOFF_MODE=$$$$mode CORNER=$$$$corner FLAT_SDC_FILE=constraints/$(1)_flat.sdc \
 				$(LAYOUT_TOOL) checks/signoff/flat_timing.tcl > $$$$log 2>&1 || failed=$$$$((failed + 1)); \
 			$(SHOW_CHECK) $$$$log; \
 		done; \
@@ -128,9 +121,9 @@ check-flat-timing-$(1): $(CHECK_DIR_$(1))/netlist.v $(call block_netlists,$(1))
 	check-targets-$(1) check-flat-timing-$(1) check-route-reports-$(1)
 endef
 
-$(foreach level,$(CHECK_LEVELS),$(eval $(call check_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
-# the released levels; flat timing needs partitions below the level
+# flat timing needs partitions below the level
 FLAT_LEVELS = $(foreach level,$(RELEASE_LEVELS),$(if $(BLOCKS_$(level)),$(level)))
 
 check-scan-shift: $(addprefix check-scan-shift-,$(RELEASE_LEVELS))
