@@ -62,4 +62,33 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
 
+# A level's new synthesized netlist against a previous release's, given as PREVIOUS_NETLIST. Registers
+# must pair one to one by name, and macros and blocks are the reference's boxes, as above. The job runs
+# on every call, since the previous netlist is not part of any stamp.
+PREVIOUS_NETLIST ?=
+
+define previous_rules
+equivalence-previous-$(1): build/$(1)/synth.v build/$(1)/eqcheck/in/ref.v tools/eqcheck_previous_job.tcl designs/$(1).json
+	@test -n "$$(PREVIOUS_NETLIST)" || (echo "$(1): PREVIOUS_NETLIST is not set"; exit 1)
+	@test -s "$$(PREVIOUS_NETLIST)" || (echo "$(1): no netlist at $$(PREVIOUS_NETLIST)"; exit 1)
+	@rm -rf build/$(1)/previous
+	@mkdir -p build/$(1)/previous/in
+	@cp $$(PREVIOUS_NETLIST) build/$(1)/previous/in/previous.v
+	@cp build/$(1)/synth.v build/$(1)/previous/in/current.v
+	@if grep -q "^module" build/$(1)/eqcheck/in/ref.v.boxes 2>/dev/null; then \
+		cp build/$(1)/eqcheck/in/ref.v.boxes build/$(1)/previous/in/boxes.v; boxes=in/boxes.v; else boxes=-; fi; \
+		tclsh tools/eqcheck_previous_job.tcl designs/$(1).json $(1) $(EQCHECK_BUDGET) $(THREADS) $$$$boxes \
+		$$(realpath $(SLOW_LIBS)) > build/$(1)/previous/job.yaml
+	@echo "$(1): equivalence of build/$(1)/synth.v with $$(PREVIOUS_NETLIST)"
+	@sha256sum $$(PREVIOUS_NETLIST) build/$(1)/synth.v
+	@cd "$$$$(realpath build/$(1)/previous)" && $(EQCHECK_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+		status=$$$$?; tail -5 eqcheck.log; \
+		if [ $$$$status -ne 0 ]; then echo "$(1): equivalence with the previous netlist not proved (exit $$$$status)"; exit 1; fi
+	@echo "$(1): equivalent to $$(PREVIOUS_NETLIST)"
+
+.PHONY: equivalence-previous-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call previous_rules,$(level))))
+
 .PHONY: tool-versions
