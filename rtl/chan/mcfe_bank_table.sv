@@ -42,7 +42,7 @@ module mcfe_bank_table
     open_rows[open_bank] <= open_row;
   end
 
-  // lookup for the entry being inserted
+  // inserted entry lookup
   always_comb begin
     table_open = 1'b0;
     table_row = '0;
@@ -52,7 +52,7 @@ module mcfe_bank_table
     end
   end
 
-  // A row opened by this cycle's pick counts for the entry inserted on the same edge.
+  // a row opened by this pick counts for the entry inserted on the same edge
   always_comb begin
     if (open_valid && open_bank == lookup_bank) begin
       lookup_hit = open_row == lookup_row;

@@ -45,7 +45,7 @@ module mcfe_chan_intake
     end
   end
 
-  // entries the queue may hold two edges on, releases left out
+  // entries held two edges on, releases left out
   assign committed = (LEVEL_BITS + 2)'(queue_level) + (LEVEL_BITS + 2)'(in_valid) + (LEVEL_BITS + 2)'(accept);
 
   always_ff @(posedge clk) begin
@@ -56,7 +56,7 @@ module mcfe_chan_intake
     end
   end
 
-  // a write starts its line prefetch as it is taken
+  // write line prefetch
   assign prefetch_valid = accept && dq_desc[DQ_WRITE];
   assign prefetch_slot = dq_desc[DQ_SLOT_LSB +: SLOT_INDEX_BITS];
 

@@ -65,7 +65,7 @@ module mcfe_chan_issue
   assign pick_tag = pick_desc[DQ_TAG_LSB +: TAG_BITS];
   assign pick_slot = pick_desc[DQ_SLOT_LSB +: SLOT_INDEX_BITS];
 
-  // east descriptor register and skid stage
+  // east descriptor and skid
   logic                       req_take;
   logic                       req_free;
   logic                       skid_valid;
@@ -114,7 +114,7 @@ module mcfe_chan_issue
     end
   end
 
-  // side array entry for a picked read
+  // side array entry
   always_ff @(posedge clk) begin
     if (rst) begin
       rb_side_we <= 1'b0;
@@ -133,7 +133,7 @@ module mcfe_chan_issue
     end
   end
 
-  // read slots: busy from pick to rb_free, returned once the last beat is in the read buffer
+  // read slots, busy from pick to rb_free
   logic [BUFFER_LINES-1:0]    slot_busy;
   logic [BUFFER_LINES-1:0]    slot_returned;
   logic [BUFFER_LINES-1:0]    slot_dropped;
@@ -171,8 +171,7 @@ module mcfe_chan_issue
   assign rd_expected = slot_busy[mc_rd_tag] && !slot_returned[mc_rd_tag];
   assign rd_discard = slot_dropped[mc_rd_tag] || flush;
 
-  // A read's last beat changes its slot one clock later, to keep the lookup alone on the east input
-  // path. The next beat that names the slot belongs to a later read, which waits for rb_free.
+  // a last beat changes its slot a clock later, to keep the lookup alone on the east input path
   always_ff @(posedge clk) begin
     if (rst) begin
       return_valid <= 1'b0;
@@ -188,7 +187,7 @@ module mcfe_chan_issue
     end
   end
 
-  // frees and returns; allocation is applied after the offer is chosen
+  // frees and returns
   always_comb begin
     busy_next = slot_busy;
     returned_next = slot_returned;
@@ -215,7 +214,7 @@ module mcfe_chan_issue
     end
   end
 
-  // next slot to offer, chosen from the free slots other than the one on offer
+  // next slot on offer
   assign offer_mask = offer_valid ? BUFFER_LINES'(1) << offer_slot : '0;
   assign spare = ~busy_next & ~offer_mask;
   assign spare_valid = |spare;
@@ -277,7 +276,7 @@ module mcfe_chan_issue
     end
   end
 
-  // poison of a read's first beat, folded into its ready flag
+  // first beat poison
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_poison <= '0;
@@ -286,7 +285,7 @@ module mcfe_chan_issue
     end
   end
 
-  // write jobs in east descriptor order
+  // write jobs
   logic [SLOT_INDEX_BITS-1:0] job_slot [JOB_DEPTH];
   logic [TAG_BITS-1:0]        job_tag [JOB_DEPTH];
   logic [1:0]                 job_head;
@@ -323,9 +322,7 @@ module mcfe_chan_issue
     end
   end
 
-  // A read may be picked while the skid stage and a read slot are free, a write while the skid stage
-  // and a job are free, and neither during a flush. Both enables are registered, so no east
-  // handshake reaches the pick.
+  // pick enables are registered, so no east handshake reaches the pick
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pick_enable <= 1'b0;
@@ -336,7 +333,7 @@ module mcfe_chan_issue
     end
   end
 
-  // write-line staging register
+  // write line staging
   logic                       stage_held;
   logic                       stage_picked;
   logic [SLOT_INDEX_BITS-1:0] stage_slot;
@@ -345,7 +342,7 @@ module mcfe_chan_issue
   logic [255:0]               stage_data [2];
   logic                       head_staged;
 
-  // write-buffer reads, one clock to data
+  // write buffer reads
   logic                       read_to_stream;
   logic                       read_generation;
   logic [TAG_BITS-1:0]        read_tag;
@@ -357,7 +354,7 @@ module mcfe_chan_issue
   logic [SLOT_INDEX_BITS-1:0] land_slot;
   logic [TAG_BITS-1:0]        land_tag;
 
-  // write data stream, output register and skid
+  // write data stream
   logic                       wd_take;
   logic                       wd_free;
   logic                       wd_skid_valid;
@@ -369,7 +366,7 @@ module mcfe_chan_issue
   logic [TAG_BITS-1:0]        wd_out_tag;
   logic [1:0]                 stream_reserved;
 
-  // engine for the head job
+  // head job engine
   logic [2:0] desc_ahead;
   logic       start_allowed;
   logic       beat_allowed;
@@ -395,7 +392,7 @@ module mcfe_chan_issue
   assign wd_take = mc_wd_valid && mc_wd_ready;
   assign wd_free = !mc_wd_valid || mc_wd_ready;
 
-  // A write's first beat enters the stream no earlier than the edge on which its descriptor is taken.
+  // the first beat enters the stream no earlier than its descriptor is taken
   assign start_allowed = (desc_ahead != 3'd0 || (req_take && mc_req_desc[MD_WRITE])) && write_done_room;
   assign beat_allowed = head_beat || start_allowed;
   assign stream_space = stream_reserved != 2'd2 || wd_take;
@@ -422,7 +419,7 @@ module mcfe_chan_issue
     end
   end
 
-  // reads of the write buffer
+  // write buffer read port
   always_ff @(posedge clk) begin
     if (rst) begin
       wb_ren <= 1'b0;
@@ -517,7 +514,7 @@ module mcfe_chan_issue
     assign stage_data[beat] = beat_data;
   end
 
-  // stream input: a staged beat, or a demand beat arriving from the write buffer
+  // stream input
   logic [255:0]               push_data;
   logic                       push_last;
   logic [SLOT_INDEX_BITS-1:0] push_slot;
@@ -588,7 +585,7 @@ module mcfe_chan_issue
     wd_skid_tag <= push_tag;
   end
 
-  // completion of a write once its last beat is taken
+  // write completion
   assign write_done_valid = wd_take && mc_wd_last;
   assign write_done_slot = wd_out_slot;
   assign write_done_tag = wd_out_tag;

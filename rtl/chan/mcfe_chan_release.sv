@@ -60,8 +60,7 @@ module mcfe_chan_release
     end
   end
 
-  // Completions wait here while cr_ready is low. Every word carries at most one credit, one write
-  // completion and one read flag, and all of them are dropped while the link side is flushed.
+  // completions are dropped while the link side is flushed
   logic       send;
   logic [6:0] credits;
   logic       credit_out;

@@ -32,7 +32,7 @@ module mcfe_sched_pick #(
   assign ready = eligible & ((is_write & {QUEUE_DEPTH{write_enable}}) | (~is_write & {QUEUE_DEPTH{read_enable}}));
   assign ready_hit = ready & row_hit;
 
-  // oldest of each class from the age matrix
+  // oldest of each class
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_oldest
     logic [QUEUE_DEPTH-1:0] older_than_i;
 
@@ -41,7 +41,7 @@ module mcfe_sched_pick #(
     assign oldest_hit[i] = ready_hit[i] && !(|(ready_hit & older_than_i));
   end
 
-  // row hit first unless the oldest entry has waited too long
+  // row hit first, unless the oldest has waited too long
   assign any_hit = |ready_hit;
   assign use_hit = any_hit && !force_oldest;
   assign grant = use_hit ? oldest_hit : oldest_ready;

@@ -37,7 +37,7 @@ module mcfe_sched_queue
   localparam int KEY_BITS = COL_BITS + BANK_BITS + ROW_BITS;
   localparam int AGE_BITS = QUEUE_DEPTH * (QUEUE_DEPTH - 1) / 2;
 
-  // age bit of the pair (i, j), i < j, set when entry j is older than entry i
+  // age bit (i, j), i < j, set when j is older
   function automatic int age_position(int i, int j);
     return i * (2 * QUEUE_DEPTH - i - 1) / 2 + (j - i - 1);
   endfunction
@@ -78,7 +78,7 @@ module mcfe_sched_queue
     end
   end
 
-  // full age matrix seen by the pick
+  // full age matrix
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_older_row
     for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_older_bit
       if (i < j) begin : g_upper
@@ -96,9 +96,7 @@ module mcfe_sched_queue
     assign same_line[j] = valid[j] && payload[j][DQ_COL_LSB +: KEY_BITS] == in_key;
   end
 
-  // The youngest entry of a line, and its youngest write, carry a tail bit, so the youngest
-  // older conflicting entry needs no search of the age matrix. Same-line reads leave in age
-  // order, so a tail is released only after every older entry of its line.
+  // tail bits mark the youngest entry and youngest write of a line, so a conflict needs no age search
   assign youngest_conflict = same_line & (in_write ? line_tail : write_tail);
 
   always_ff @(posedge clk) begin
@@ -127,8 +125,7 @@ module mcfe_sched_queue
     end
   end
 
-  // An entry released on the insertion edge was the last one ahead on its line, so the new
-  // entry does not wait. Its slot can be written again on the next edge.
+  // an entry released on the insertion edge was the last ahead on its line, so the new one does not wait
   assign in_waiting = |(youngest_conflict & ~grant);
 
   // entry state
@@ -151,7 +148,7 @@ module mcfe_sched_queue
     end
   end
 
-  // payload, written once per entry
+  // payload, written once
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_payload
     logic entry_clock;
 
@@ -202,8 +199,7 @@ module mcfe_sched_queue
     end
   end
 
-  // Only a pick of the oldest ready entry can miss its row, so the row it opens is taken from that
-  // entry, a gate or two ahead of the grant.
+  // only a pick of the oldest ready entry can miss its row, so its row is taken ahead of the grant
   always_comb begin
     open_bank = '0;
     open_row = '0;
@@ -216,7 +212,7 @@ module mcfe_sched_queue
   assign oldest_hit = |(oldest_ready & row_hit);
   assign open_valid = release_valid && grant_is_oldest && !oldest_hit;
 
-  // row-hit bits follow the bank table
+  // row-hit bits
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (rst) begin

@@ -74,8 +74,8 @@ module mcfe_async_fifo #(
     assign words[i] = value;
   end
 
-  // a pointer returns to zero only once the other side is seen in reset too,
-  // because a reader still running would take the jump back for new words
+  // a pointer returns to zero only once the other side is in reset too, because a running reader
+  // would take the jump back for new words
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
       if (wr_peer_rst) begin

@@ -7,16 +7,16 @@ package mcfe_pkg;
   localparam int BEATS_PER_FLIT = 4;
   localparam int LINE_BITS = 512;
 
-  // slot types in the flit header, two bits for each of slots 1 to 15
+  // flit header slot types
   localparam logic [1:0] SLOT_EMPTY = 2'd0;
   localparam logic [1:0] SLOT_HEADER = 2'd1;
   localparam logic [1:0] SLOT_DATA = 2'd2;
 
-  // tx flit header: credits returned
+  // tx flit header credits
   localparam int HDR_CREDIT_LSB = 30;
   localparam int HDR_CREDIT_BITS = 8;
 
-  // request header, two in a header slot
+  // request header
   localparam int REQ_HDR_BITS = 64;
   localparam int RQ_VALID = 0;
   localparam int RQ_WRITE = 1;
@@ -25,7 +25,7 @@ package mcfe_pkg;
   localparam int RQ_POISON = 48;
   localparam int RQ_META_LSB = 49;
 
-  // response header, four in a header slot
+  // response header
   localparam int RSP_HDR_BITS = 32;
   localparam int RS_VALID = 0;
   localparam int RS_WRITE_DONE = 1;
@@ -65,7 +65,7 @@ package mcfe_pkg;
   localparam int MD_POISON = 36;
   localparam int MD_META_LSB = 37;
 
-  // descriptor from the crossing to the partition
+  // crossing to partition descriptor
   localparam int DQ_DESC_BITS = 57;
   localparam int DQ_WRITE = 0;
   localparam int DQ_SLOT_LSB = 1;
@@ -77,7 +77,7 @@ package mcfe_pkg;
   localparam int DQ_META_LSB = 37;
   localparam int DQ_TAG_LSB = 41;
 
-  // completion word from the partition to the crossing
+  // partition completion word
   localparam int CR_WORD_BITS = 30;
   localparam int CR_CREDIT = 0;
   localparam int CR_WDONE = 1;
@@ -87,7 +87,7 @@ package mcfe_pkg;
   localparam int CR_RSLOT_LSB = 24;
   localparam int CR_RPOISON = 29;
 
-  // read-slot side array word
+  // read slot side array word
   localparam int SIDE_BITS = TAG_BITS;
 
   // register ring packet

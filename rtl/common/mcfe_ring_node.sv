@@ -78,7 +78,7 @@ module mcfe_ring_node
     end
   end
 
-  // the target answers 0 while it is in reset
+  // answer, zero while the target is in reset
   always_ff @(posedge clk_ring) begin
     if (pending && request && acknowledge_ring) begin
       answer_data <= hold_write ? hold_wdata : acknowledge_data;
@@ -126,7 +126,7 @@ module mcfe_ring_node
 
   assign start = armed && request_target && !busy && !acknowledge;
 
-  // hold_* is stable while request is high, so it is sampled once the synchronised request is seen
+  // hold_* is stable while request is high, so it is sampled once the synchronized request is seen
   always_ff @(posedge clk_target) begin
     if (start) begin
       tgt_write <= hold_write;
@@ -141,8 +141,7 @@ module mcfe_ring_node
     end
   end
 
-  // a request that falls while the access runs was dropped by a ring reset,
-  // so the access completes but raises no acknowledgement
+  // a request that falls while the access runs was dropped by a ring reset, so no acknowledge follows
   always_ff @(posedge clk_target) begin
     if (rst_target) begin
       armed <= 1'b0;

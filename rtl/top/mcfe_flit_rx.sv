@@ -23,8 +23,7 @@ module mcfe_flit_rx
   localparam int LINE_INDEX_BITS = $clog2(LINE_ENTRIES);
   localparam int LINE_COUNT_BITS = $clog2(LINE_ENTRIES + 1);
 
-  // Position of the next beat in its flit, from the last beat taken. lnk_rx_sof arrives late,
-  // so it is only stored here and enters no sum.
+  // lnk_rx_sof arrives late, so it is only stored and enters no sum
   logic        beat_taken;
   logic        last_sof;
   logic        last_in_flit;
@@ -49,15 +48,14 @@ module mcfe_flit_rx
     end
   end
 
-  // types of slots 4 to 15; a first beat on offer means that every beat of the flit before has been taken
+  // slot types of the flit
   always_ff @(posedge clk_link) begin
     if (lnk_rx_valid && lnk_rx_sof) begin
       flit_types <= lnk_rx_data[29:6];
     end
   end
 
-  // Slots are decoded as the beat arrives and the result travels with it, because the next
-  // flit's header can replace flit_types while a beat still waits in the skid or input register.
+  // slot types travel with the beat, because the next header can replace flit_types while a beat waits
   logic [7:0] later_types;
   logic [7:0] in_types;
   logic [3:0] in_data_slot;
@@ -85,7 +83,7 @@ module mcfe_flit_rx
     end
   end
 
-  // input register and skid register
+  // input and skid registers
   logic         head_valid;
   logic [511:0] head_data;
   logic [3:0]   data_slot;
@@ -124,7 +122,7 @@ module mcfe_flit_rx
     end
   end
 
-  // ready while the skid register will be empty
+  // input ready
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       lnk_rx_ready <= 1'b0;
@@ -171,7 +169,7 @@ module mcfe_flit_rx
     skid_header_valid <= in_header_valid;
   end
 
-  // valid headers before each header place, one-hot
+  // header places, one-hot
   logic [BEAT_HEADERS:0] headers_before [BEAT_HEADERS+1];
   logic                  header_any;
 
@@ -187,7 +185,7 @@ module mcfe_flit_rx
 
   assign header_any = header_valid != '0;
 
-  // data slots of the input register, in slot order
+  // data slots in slot order
   logic [1:0] data_offset [SLOTS_PER_BEAT];
   logic [1:0] data_count;
   logic       data_any;
@@ -208,7 +206,7 @@ module mcfe_flit_rx
   assign data_three = (data_slot[0] & data_slot[1] & (data_slot[2] | data_slot[3])) | (data_slot[2] & data_slot[3] & (data_slot[0] | data_slot[1]));
   assign data_four = data_slot == 4'hf;
 
-  // line and header room for the input register
+  // line and header room
   logic [1:0] fill_quarter;
   logic       line_starts;
   logic       line_ends;
@@ -238,14 +236,13 @@ module mcfe_flit_rx
     endcase
   end
 
-  // The data slots and the headers of a beat are taken apart, and the beat is done once both
-  // are. Data slots that go ahead of a header of their own beat only fill lines earlier.
+  // data and headers taken apart
   assign data_take = head_valid && data_left && (!line_starts || line_room);
   assign header_take = head_valid && headers_left && (!header_any || !stage_valid || stage_drain);
   assign head_take = head_valid && (!data_left || data_take) && (!headers_left || header_take);
   assign line_completes = data_take & line_ends;
 
-  // data slots into line quarters, packed in slot order and turned to the fill place
+  // data slots into line quarters
   logic [LINE_INDEX_BITS-1:0] write_line;
   logic [LINE_INDEX_BITS-1:0] write_line_next;
   logic [127:0]               packed_data [SLOTS_PER_BEAT];
@@ -279,8 +276,7 @@ module mcfe_flit_rx
     end
   end
 
-  // A quarter may be written before its data slots are taken, since it is not yet part of a
-  // line: a quarter of the open line, or of a new line once an entry is free.
+  // a quarter may be written before its data slots are taken, since it is not yet part of a line
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       quarter_allowed[q] = head_valid & data_left & quarter_write[q] & (line_room | (fill_quarter != 2'd0 & !quarter_next_line[q]));
@@ -312,9 +308,7 @@ module mcfe_flit_rx
     end
   end
 
-  // The headers of a beat wait in the header stage and move into the queue together once it
-  // has room. At most 8 headers wait for data that has not arrived yet (the header limit),
-  // so with 8 entries the stage always moves on again.
+  // at most 8 headers wait for data (the header limit), so with 8 entries the stage always drains
   logic [51:0]             stage_word [BEAT_HEADERS];
   logic [BEAT_HEADERS-1:0] stage_pick [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0]  stage_rank [BEAT_HEADERS];
@@ -338,13 +332,10 @@ module mcfe_flit_rx
   logic                    bypass;
   logic                    pop;
 
-  // Counts are one-hot and the free entries a thermometer (entries_free[i] while more than i
-  // are free), so that every sum and comparison here is a single and-or.
+  // one-hot counts, thermometer free entries
   assign stage_load = header_take && header_any;
 
-  // A header of the stage that has left already still asks for an entry here, and gives it
-  // back as the stage moves in. The stage then moves into an empty queue at once, since the
-  // header left from there.
+  // entries of headers already left
 
   always_comb begin
     stage_drain = 1'b0;
@@ -354,7 +345,7 @@ module mcfe_flit_rx
     stage_drain = stage_drain & stage_valid;
   end
 
-  // entries of the stage loaded now follow those of the stage in place
+  // entries of a newly loaded stage
   assign place_count = stage_valid ? stage_count : (BEAT_HEADERS+1)'(1);
 
   always_comb begin
@@ -366,8 +357,7 @@ module mcfe_flit_rx
     end
   end
 
-  // The entry of each stage header is worked out in the stage, from its rank among the valid
-  // headers and the distance of each entry from the stage's first, both held in registers.
+  // stage header entries
   always_comb begin
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
       for (int k = 0; k < BEAT_HEADERS; k++) begin
@@ -490,9 +480,7 @@ module mcfe_flit_rx
     end
   end
 
-  // A header leaves from the queue, else from the stage, whose headers can then all move
-  // into the queue, else from the input register. A header that leaves from the stage or
-  // the input register still takes its entry and is passed over there.
+  // header source order
   always_comb begin
     if (entries_filled) begin
       candidate = entry_header;
@@ -503,8 +491,7 @@ module mcfe_flit_rx
     end
   end
 
-  // A stage with a header that has not left is waiting. Which source serves next is kept in
-  // registers, because the choice fans out to every bit of the header register.
+  // the next source is registered, because the choice fans out to the whole header register
   always_comb begin
     if (stage_load) begin
       stage_waiting_next = !headers_before[BEAT_HEADERS][0] && !(bypass && headers_before[BEAT_HEADERS][1]);
@@ -523,11 +510,10 @@ module mcfe_flit_rx
   assign request_taken = rx_req_valid & rx_req_ready;
   assign line_taken = request_taken & rx_req_hdr[RQ_WRITE];
 
-  // the line of the last write taken stays in its entry until route has moved the write on,
-  // which is certain after any later clock with rx_req_ready high
+  // the last write keeps its line in its entry until route has moved the write on
   assign held_release = held_valid & (rx_req_ready | line_taken);
 
-  // an entry that is read now counts as free from the next clock
+  // entries freed from the next clock
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       entries_free_moved[i] = 1'b0;
@@ -592,7 +578,7 @@ module mcfe_flit_rx
     end
   end
 
-  // the header register loads whenever it is free, and only its valid bit waits for a request
+  // header register
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       rx_req_valid <= 1'b0;
@@ -609,7 +595,7 @@ module mcfe_flit_rx
 
   assign rx_req_hdr[0] = 1'b1;
 
-  // the line follows its header by one clock
+  // line register, one clock behind
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       held_valid <= 1'b0;

@@ -77,7 +77,7 @@ module mcfe_flit_tx
   assign read_new = taken & ~xr_write;
   assign read_held = event_valid & ~event_write;
 
-  // line registers, allocated in ring order
+  // line registers in ring order
   logic [LINE_REGS-1:0] busy;
   logic [LINE_REGS-1:0] committed;
   logic [LINE_REGS-1:0] dropped;
@@ -129,7 +129,7 @@ module mcfe_flit_tx
   logic [LINE_REGS-1:0] flit_read [4];
   logic [2:0]           start_rows;
 
-  // fetch pipeline: row 0 read, row 1 read, row 1 data
+  // fetch pipeline
   logic                 fetch1_valid;
   logic [1:0]           fetch1_channel;
   logic                 fetch2_valid;
@@ -142,9 +142,7 @@ module mcfe_flit_tx
   logic [3:0]           fetch3_channel;
   logic [LINE_REGS-1:0] fetch3_line;
 
-  // a read starts on its own read port before it has a line register; the line register
-  // is taken one clock later, when one being released by the same edge's beat also counts,
-  // and without one the row 1 read is not issued and the read is tried again
+  // a read starts before it holds a line register, and retries its row 1 read when none is free a clock later
   logic [3:0]           flight_valid;
   logic [3:0]           flight_retry;
   logic [TAG_BITS-1:0]  flight_tag [4];
@@ -176,7 +174,7 @@ module mcfe_flit_tx
   assign fresh_read = (read_new | read_held) & ~flight_valid;
   assign fetch_candidate = (flight_retry | fresh_read) & ~port_busy & ~xr_chan_reset;
 
-  // round robin from the last winner
+  // round robin arbiter
   always_comb begin
     logic [3:0] masked;
     masked = fetch_candidate & fetch_mask;
@@ -186,9 +184,7 @@ module mcfe_flit_tx
     start_channel = fetch_start ? fetch_grant : 4'd0;
   end
 
-  // the crossing reads row 0 of a read in the clock that the read is taken here, unless this
-  // side drives the port, so such a read that starts at once takes its line register in the
-  // same clock; without a free one it starts as usual and row 0 is read again
+  // an early read takes its line register at once, because the crossing reads row 0 in that clock
   assign early_read = read_new & ~flight_valid & ~tx_rb_ren;
   assign early_channel = (!fetch1_valid && (tail & ~busy) != '0) ? (start_channel & early_read) : 4'd0;
   assign early_taken = early_channel != 4'd0;
@@ -197,7 +193,7 @@ module mcfe_flit_tx
   assign fetch1_taken = fetch1_valid & !xr_chan_reset[fetch1_channel] & (((tail & ~busy) != '0) | (advance & tail_releasing));
   assign line_taken = early_taken | fetch1_taken;
 
-  // an early read comes straight from the crossing, selected by the one-hot grant
+  // early read tag and slot
   logic [TAG_BITS-1:0] early_tag;
   logic [4:0]          early_slot;
 
@@ -249,7 +245,7 @@ module mcfe_flit_tx
     end
   end
 
-  // completions drain into their queue, round robin
+  // completion queue
   logic [TAG_BITS-1:0] completion_tag [COMPLETION_DEPTH];
   logic [2:0]          completion_read;
   logic [3:0]          completion_count_kept;
@@ -303,8 +299,7 @@ module mcfe_flit_tx
     end
   end
 
-  // ready goes only to a channel that held and took nothing in the clock before, which allows
-  // one event every two clocks, the rate of its read port
+  // one event every two clocks per channel, the rate of its read port
   logic [3:0] event_valid_next;
 
   always_comb begin
@@ -344,7 +339,7 @@ module mcfe_flit_tx
     end
   end
 
-  // read buffer reads, row 0 then row 1
+  // read buffer reads
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       fetch1_valid <= 1'b0;
@@ -403,7 +398,7 @@ module mcfe_flit_tx
     end
   end
 
-  // line registers, one gate for each row; row 0 brings the read's tag along
+  // line register rows
   for (genvar e = 0; e < LINE_REGS; e++) begin : g_line
     logic                row0_fill;
     logic                row0_clk;
@@ -450,10 +445,9 @@ module mcfe_flit_tx
     assign line_row1[e] = row1;
   end
 
-  // commit window: the next four line registers after the commit point
+  // commit window
 
-  // a read commits in the cycle its row 1 leaves the buffer, and row 1 reaches its line register
-  // on the edge that loads beat 0, which carries no more than row 0 of that read
+  // a read commits as its row 1 leaves the buffer, since beat 0 carries only row 0
   assign line_ready = busy & ~committed & ~dropped & (row1_done | ({LINE_REGS{fetch3_valid}} & fetch3_line));
   assign skip_dropped = (commit_point & busy & dropped & row1_done) != '0;
 
@@ -487,10 +481,10 @@ module mcfe_flit_tx
 
   // flit sequencing
 
-  // a flit without read data waits while a read is held or being fetched, which joins it within three clocks
+  // a flit without read data waits for a read in flight
   assign read_coming = (read_held != 4'd0) | (flight_valid != 4'd0) | fetch2_valid;
   assign advance = !lnk_tx_valid | lnk_tx_ready;
-  // the handshake only joins the registered start decision at the end, since it comes late from the port
+  // lnk_tx_ready arrives late, so it joins the registered start decision last
   assign start_ready = !in_flit & !rst_link & (continuation | (ready_count != 3'd0) | (((completion_count != 4'd0) | (credits != 8'd0)) & !read_coming));
   assign start_rows = (!continuation && read_count == 3'd4) ? 3'd7 : {read_count[1:0], 1'b0} + 3'(continuation);
 
@@ -519,7 +513,7 @@ module mcfe_flit_tx
     end
   end
 
-  // the flit's reads follow its commit point in ring order, and the last of them may continue
+  // reads of the flit
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       flit_read[j] = rotate(flit_point, j);
@@ -528,7 +522,7 @@ module mcfe_flit_tx
 
   assign continuation_line = flit_read[3];
 
-  // row sources of each half beat
+  // half beat row sources
   logic [LINE_REGS-1:0] half0_line;
   logic                 half0_row1;
   logic                 half0_valid;
@@ -593,7 +587,7 @@ module mcfe_flit_tx
     end
   end
 
-  // flit header and response header slots
+  // flit and response headers
   logic [127:0] flit_header;
   logic [127:0] response_slot;
 
@@ -637,7 +631,7 @@ module mcfe_flit_tx
     end
   end
 
-  // the next beat is formed without the handshake, which only picks load or hold
+  // next beat
   logic [511:0] next_beat;
 
   always_comb begin
@@ -663,7 +657,7 @@ module mcfe_flit_tx
     lnk_tx_data <= next_beat;
   end
 
-  // returned credits as running counts, modulo 256, so that a flit start only copies one
+  // returned credits, modulo 256
   logic [7:0] credit_sum;
   logic [7:0] credits_received;
   logic [7:0] credits_sent;
@@ -718,7 +712,7 @@ module mcfe_flit_tx
     end
   end
 
-  // flags are cleared when a line register is given up, so that taking it sets none
+  // given-up line registers
   logic [LINE_REGS-1:0] given_up;
 
   assign given_up = released | skip_line;
@@ -749,7 +743,7 @@ module mcfe_flit_tx
     end
   end
 
-  // read buffer slot free when a line register is released
+  // read slot free on release
   logic       release_pending;
   logic       release_free;
   logic [1:0] release_channel;
@@ -770,7 +764,7 @@ module mcfe_flit_tx
 
   assign release_pending = (in_flit | continuation) & (release_line != '0);
 
-  // the free leaves a clock after the release, and not once its channel is seen in reset
+  // the free follows the release by a clock and is dropped while its channel is in reset
   logic       free_fire;
   logic [1:0] free_channel;
   logic [4:0] free_slot;
@@ -790,7 +784,7 @@ module mcfe_flit_tx
     free_slot <= release_slot;
   end
 
-  // the slot counts only with its pulse, so one register serves every channel
+  // sent free slot
   logic [4:0] free_slot_sent;
 
   always_ff @(posedge clk_link) begin

@@ -28,7 +28,7 @@ module mcfe_route
   localparam logic [11:0] ADDR_BIAS_STATE = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
 
-  // request header fields, line address A[35:6]
+  // line address A[35:6] and hash
   logic [29:0]          line_address;
   logic [1:0]           channel;
   logic [3:0]           channel_select;
@@ -141,7 +141,7 @@ module mcfe_route
     end
   end
 
-  // a write returns the register's new value, and no register reaches above bit 14
+  // ring read data
   always_ff @(posedge clk_link) begin
     if (ring_state == RING_IDLE && rg_valid) begin
       case (rg_addr)
@@ -225,7 +225,7 @@ module mcfe_route
     end
   end
 
-  // the stage loads whenever it is free or moving on, and only its valid bit waits for a request
+  // stage payload, loaded when free
   always_ff @(posedge clk_link) begin
     if (!stage_valid || output_free) begin
       stage_write <= rx_req_hdr[RQ_WRITE];
@@ -239,11 +239,11 @@ module mcfe_route
     end
   end
 
-  // the sram select and the field are row bits
+  // sram select and field from the row
   assign stage_sram = stage_row[2:1];
   assign stage_field = stage_row[15:11];
 
-  // a stalled request keeps its own copy of the bias, because the sram output is read only in its first cycle
+  // a stalled request keeps its own copy of the bias, because the sram output is valid only in its first cycle
   assign stage_word = sram_rdata[stage_sram];
   assign stage_bias = stage_fresh ? stage_word[2*stage_field +: 2] : stage_bias_held;
 

@@ -238,7 +238,7 @@ module mcfe_top
     .rg_rdata    (rg_rdata)
   );
 
-  // top ring node, hop 0, with its target in the link domain
+  // top ring node, hop 0
   logic                 ring_valid [CHANNELS+1];
   logic [RING_BITS-1:0] ring_data [CHANNELS+1];
 
@@ -364,7 +364,7 @@ module mcfe_top
     );
   end
 
-  // partitions by name, one for each hardened block
+  // hardened partitions
   mcfe_chan u_chan0 (
     .clk_ch        (clk_ch[0]),
     .clk_ring      (clk_ring),
@@ -552,7 +552,7 @@ module mcfe_top
   assign ring_out_valid = ring_valid[CHANNELS];
   assign ring_out_data = ring_data[CHANNELS];
 
-  // scan chains of the top are stitched after placement
+  // top scan chains are stitched after placement
   assign scan_out[TOP_CHAINS-1:0] = '0;
 
 endmodule

@@ -52,7 +52,7 @@ module mcfe_xing
   input  logic                       cr_flush_done
 );
 
-  // resets, each raw input synchronised into both clocks
+  // resets, synchronized into both clocks
   logic link_own_rst;
   logic chan_rst_at_link;
   logic chan_own_rst;
@@ -227,7 +227,7 @@ module mcfe_xing
     .rd_ready   (cw_take)
   );
 
-  // a free follows two buffer reads and the channel side drains one a clock, so eight entries never fill
+  // eight entries never fill, because a free follows two buffer reads
   mcfe_async_fifo #(
     .WIDTH(SLOT_INDEX_BITS),
     .DEPTH(8)
@@ -304,8 +304,7 @@ module mcfe_xing
     .rdata(wb_rdata)
   );
 
-  // row 0 of a read is read in the clock that the packer takes the read, unless the packer
-  // drives the port itself, and the packer expects the data then
+  // row 0 is read as the packer takes the read, unless the packer drives the port
   logic       rb_read;
   logic [5:0] rb_raddr;
 

@@ -54,7 +54,7 @@ module mcfe_xing_band
 
   assign transfer = rt_valid && rt_ready;
 
-  // an arrival that finds the queue empty is handled in its own cycle
+  // bypass on an empty queue
   assign bypass = empty;
 
   always_comb begin
@@ -81,8 +81,8 @@ module mcfe_xing_band
 
   assign dq_write = start;
 
-  // a write's descriptor enters the FIFO with its first row and the second row follows a link clock later,
-  // which is safe because the partition reads a line at least four channel clocks after the pointer moves
+  // the second row of a write follows its descriptor a link clock later, which is safe because the
+  // partition reads the line at least four channel clocks after the pointer moves
   always_comb begin
     wb_we = 1'b0;
     wb_waddr = {spare_slot, 1'b0};

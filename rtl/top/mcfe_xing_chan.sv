@@ -56,15 +56,14 @@ module mcfe_xing_chan
     dq_flush <= link_reset || flush_wait;
   end
 
-  // one marker follows the words of the old traffic once the partition reports the flush done,
-  // and the link side discards words until it reads the marker
+  // flush marker after the old traffic
   logic marker_sent;
   logic marker_write;
 
   assign marker_write = !rst_half && dq_flush && cr_flush_done && !marker_sent && !cr_valid && cw_free > 4'd4;
   assign cw_write = !rst_half && (cr_valid || marker_write);
 
-  // a read's host tag joins its word here, so the side array is never read from the link clock
+  // the host tag joins the word here, so the side array is never read from the link clock
   assign side_slot = cr_word[CR_RSLOT_LSB +: SLOT_INDEX_BITS];
   assign cw_data = cr_valid ? {1'b0, side_tag, cr_word} : {1'b1, {(SIDE_BITS + CR_WORD_BITS){1'b0}}};
 

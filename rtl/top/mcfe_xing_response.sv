@@ -46,7 +46,7 @@ module mcfe_xing_response
   assign need_read = cw_word[CR_RREADY];
   assign out_free = !xr_valid || xr_ready;
 
-  // a word that carries both completions gives the write first, then the read
+  // write completion first
   assign load_write = cw_valid && !discard && need_write && out_free;
   assign load_read = cw_valid && !discard && !need_write && need_read && out_free;
 
@@ -101,9 +101,8 @@ module mcfe_xing_response
     end
   end
 
-  // a channel reset hands back in one clock every credit held behind the descriptor FIFO write,
-  // and the count stays zero until the reset ends
-  // a credit leaves the count one clock after it is returned, to keep the FIFO read out of the adder
+  // a channel reset returns every held credit in one clock and holds the count at zero
+  // returned credits leave the count a clock later, to keep the FIFO read out of the adder
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       outstanding <= '0;
