@@ -232,15 +232,15 @@ to a flit only once its whole line has left the read buffer.
 Controller ports
 ----------------
 
-A request leaves on the controller port of its channel. From release 1.1 the
-channel and the bank of line address A[35:6] are::
+A request leaves on the controller port of its channel. The channel and the
+bank of line address A[35:6] are::
 
     channel = A[7:6] ^ A[13:12] ^ A[19:18] ^ A[25:24] ^ A[31:30] ^ A[33:32] ^ A[35:34]
     bank    = A[19:15] ^ A[24:20] ^ {1'b0, A[35:32]}
 
-The column is A[14:8] and the row A[35:20] in both releases. Release 1.0 uses
-the same folds without the terms in A[35:32], so there the channel is
-A[7:6] ^ A[13:12] ^ A[19:18] ^ A[25:24] ^ A[31:30] and the bank
+The column is A[14:8] and the row A[35:20]. Release 1.0 used the same folds
+without the terms in A[35:32], so its channel was
+A[7:6] ^ A[13:12] ^ A[19:18] ^ A[25:24] ^ A[31:30] and its bank
 A[19:15] ^ A[24:20].
 
 .. list-table:: Request descriptor (``chN_req_desc``, ``mc_req_desc``)
@@ -624,11 +624,11 @@ Collisions
 
 Two requests are to the same line when they have the same channel, row, bank
 and column, which is the case exactly when their line addresses are equal.
-This holds for the folds of both releases, because the row carries every
-address bit that is folded into the bank, and A[35:8] carries every bit that
-is folded into the channel besides A[7:6] (*pavonite-mcfe specification*,
-section Address map and channel hash). The cases below therefore apply
-unchanged from release 1.0 to release 1.1.
+This holds because the row carries every address bit that is folded into the
+bank, and A[35:8] carries every bit that is folded into the channel besides
+A[7:6] (*pavonite-mcfe specification*, section Address map and channel hash).
+It held for release 1.0's folds too, so the cases below are the same in every
+release.
 Order below means the order of transfers on the east port of that channel.
 Response order at the west port is free in every case, and the tag identifies
 each response. The front end does not check that tags are unique.
