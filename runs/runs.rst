@@ -69,6 +69,7 @@ Run                                  Level         Stage reached           WNS (
 2026-12-25 release bars, working     mcfe_chan     sign-off PASS, release  +116.0    0         +9.5       0         0    5,369.9
 2026-12-25 release bars, working     mcfe_top_eco  sign-off PASS, release  +55.2     0         +10.5      0         0    16,171.5
 2026-12-25 CI trial, 9 cores         both          CI pass, 949 s          --        --        --         --        --   --
+2026-12-25 release 1.2 sources       both          synthesis, equivalence  --        --        --         --        --   --
 ===================================  ============  ======================  ========  ========  =========  ========  ===  ==========
 
 Records:
@@ -114,3 +115,6 @@ Records:
   working build.
 - *Release 1.1, 2026-12-25*: one ``make signoff`` from a clean checkout that signs off the partition
   and the ECO's top, the release bars on the ECO's top, the hand-off of the ECO's database, and CI.
+- *Release 1.2 sources against release 1.1*: the synthesized netlists of both levels from release
+  1.2's sources proved equal to release 1.1's, the same check failing against release 1.0's top,
+  and the bench on the new sources.
