@@ -9,6 +9,8 @@ as stated. Rows 1 to 11 are the first review's findings, and rows 12 to 15 the
 cases of the second review, all of which held. Rows 16 to 20 are the review of
 the release 1.1 change (*pavonite-mcfe specification*, section Release 1.1),
 which was reviewed in the same way, with the released repository given too.
+Rows 21 to 25 are the review of release 1.2 (the hash in the sources, the
+clock-port skew allowance in shift and the spare cells).
 The last column names testbench runs, listed in *pavonite-mcfe
 specification*, section Verification, the models of *Protocol models*, and
 flow runs by their names in the run table (*Runs*). A check that has no run
@@ -212,3 +214,46 @@ yet is marked so.
      - the testbench's total time in the ECO's record: 37.8 s for the eleven
        runs with the patch, 37.6 s without (*Release 1.1 hash ECO,
        2026-12-25*)
+   * - 21
+     - A spare flop with a tied clock would be an unclocked register to the
+       timing checks and an unchained scan flop to the chain checks.
+     - medium
+     - A spare group holds no flop. A fix that needs a register is a
+       base-layer ECO.
+     - the placed check of CI's placement step (chains and spread) and the
+       constraint check of the early sign-off on the first layouts with
+       spares (*Spare-cell checks and the shift hold report, 2026-12-25*)
+   * - 22
+     - The library has no 2-input mux, and the flow's unused cells include
+       the smallest NAND, NOR, XOR, AOI, OAI and inverter sizes, so a group
+       named from the usual list cannot be built.
+     - low
+     - The group takes the x1 and larger sizes and an AO22 with an inverter
+       as the mux. The spread sets the count: 15 groups of 13 cells in the
+       partition (0.35% of its area) and 53 in the top (0.43%).
+     - the spares stage's count and share in each level's placement log,
+       and the spread rule of the placed check, which fails on release
+       1.1's layouts (*Spare-cell checks and the shift hold report, 2026-12-25*)
+   * - 23
+     - The partition's locked cell figure is twice its own estimate, so the
+       size check allows up to 81,000 cells against the planned 27,000.
+     - low
+     - No change, because synthesis settings alone move a count by half.
+     - the README's table of planned and allowed cells for each level
+   * - 24
+     - A proof kept in the records does not change the sign-off's mutant
+       count, and the new draw may add a survivor.
+     - medium
+     - Every survivor that is not equivalent gets a test that catches it in
+       the sign-off's own run.
+     - the top's mutant figure in the release's ``make signoff``, run alone
+       on the machine, with each survivor's reason (not yet run)
+   * - 25
+     - Spare buffers that a later ECO uses for hold keep their names and
+       would escape the hold-buffer count.
+     - medium
+     - The hold-buffer check counts a spare buffer or inverter whose input
+       is no longer tied as a hold buffer, and leaves unused spares out of
+       the area of its cap.
+     - the check on a copy of the partition with one spare buffer put in
+       front of a register (*Spare-cell checks and the shift hold report, 2026-12-25*)

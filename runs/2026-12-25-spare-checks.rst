@@ -1,4 +1,4 @@
-Spare-cell checks and the shift hold report, 2026-12-26
+Spare-cell checks and the shift hold report, 2026-12-25
 =======================================================
 
 Release 1.2 adds groups of spare gates to both levels and an allowance of 50 ps for skew between
