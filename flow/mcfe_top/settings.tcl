@@ -60,6 +60,10 @@ set antenna_diode ""
 
 # placement
 set place_density 0.62
+# Setup repair before the tree sizes and rebuilds logic but adds no buffers, because a buffer on a
+# register's output puts the chain's next scan input behind it, and the tree stage then cannot order
+# that link by leaf (468 links and 3,400 hold cells more in the first layout of the respin).
+set repair_setup_flags {-skip_buffering}
 # each band's channel-side crossing cells are fenced in a box of this height
 set fence_height 23.76
 set fence_density 0.6
@@ -72,6 +76,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 set clock_max_slew 60
+# clk_link reaches most of its registers through the RTL's ICGx1 gates, whose delay and edge set its
+# insertion; the channel clocks' top trees are balanced to the partitions' own and keep theirs
+set clock_gate_cell ICGx2_ASAP7_75t_R
+set clock_gate_clocks {clk_link}
 # one buffer for each row of memories on a clock, balanced into the register tree
 set memory_clock_buffer BUFx6f_ASAP7_75t_L
 # buffers in front of a partition's clock pin, up to the mean arrival at the top's registers

@@ -64,6 +64,29 @@ if {$group_index} {
 }
 puts "clock tree: $group_index memory clock buffers"
 
+# The RTL instantiates its clock gates at the smallest size, which repair keeps. Such a gate takes about
+# 40 ps and hands a slow edge to the buffer behind it, and a tree is balanced up to its deepest gated
+# branch, so the gates of a level's longest trees get a stronger size before the trees are built.
+set gates_swapped 0
+if {[info exists clock_gate_cell]} {
+    set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL" && [dict exists $clock_source_nets [$net getName]]
+                && [dict get $clock_source_nets [$net getName]] in $clock_gate_clocks} {
+            $inst swapMaster $gate_master
+            incr gates_swapped
+        }
+    }
+    if {$gates_swapped} {
+        detailed_placement
+    }
+    puts "clock tree: $gates_swapped clock gates of [join $clock_gate_clocks {, }] swapped for $clock_gate_cell"
+}
+
 # one tree for each clock
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
