@@ -535,6 +535,57 @@ synchronizers' nets beside '/' as its divider, and an OpenSTA session left
 extracts with OpenROAD's extractor as the sign-off does. The block's margins
 are the sign-off's figures.
 
+At FF in func the hand-off's session reads the top's worst setup as 265.7 ps
+and the sign-off as 280.1 ps, on wires that agree on the paths concerned. Both
+count the link budgets from a register at the mean arrival of ``clk_link``,
+``u_flit_rx.g_line[1].g_quarter[0].value[73]`` in the hand-off's session and
+``u_flit_rx.head_data[161]`` in the sign-off, whose early and late arrivals
+agree within 0.5 ps (156.7 and 181.7 ps against 156.3 and 182.1 ps). The
+difference lies in the output budgets. The hand-off's session counts the
+chiplet's capture at a link output from the early arrival of that register,
+with the pessimism of the shared part of the tree removed, and the sign-off
+counts it from the late arrival, as it does the launch of an input budget.
+Every path to a link output therefore reads about 22 ps lower in the
+hand-off's session, and its worst path at FF moves from an input to an output.
+The paths are given in *Clock insertion and hand-off setup traces,
+2026-12-26*.
+
+.. list-table:: Worst link paths at FF in func, release 1.1
+   :header-rows: 1
+   :widths: 34 14 30 11 11
+
+   * - Path
+     - Session
+     - Budget counted from
+     - Data arrival
+     - Slack
+   * - ``u_flit_tx.lnk_tx_data[42]`` to the port ``lnk_tx_data[42]``
+     - Hand-off
+     - 156.7 ps (early), plus 3.0 ps of shared tree
+     - 427.0 ps
+     - 265.7 ps
+   * - Same
+     - Sign-off
+     - 182.1 ps (late)
+     - 427.0 ps
+     - 288.2 ps
+   * - ``lnk_tx_ready`` to ``u_flit_tx.line_channel[2][0]``
+     - Hand-off
+     - 181.8 ps (late)
+     - 785.4 ps
+     - 277.5 ps
+   * - Same
+     - Sign-off
+     - 182.1 ps (late)
+     - 782.9 ps
+     - 280.1 ps
+
+The hand-off's reading is the lower of the two by the spread between the
+early and the late arrival of the reference register, and both meet the
+budgets by more than 265 ps. The input path's own delay, from the port to
+the register, is 2.9 ps longer in the hand-off's session, which was not
+traced.
+
 The partition's abstracts, as the top reads them, are its LEF, its three
 Liberty views and its GDS. The top's Liberty views model the whole block,
 partitions included, and are what the chiplet's timer reads.
