@@ -1,4 +1,4 @@
-Clock insertion and hand-off setup traces, 2026-12-26
+Clock insertion and hand-off setup traces, 2026-12-25
 =====================================================
 
 Two figures of release 1.1's top were traced on the clean build of c96cd19: the insertion of
