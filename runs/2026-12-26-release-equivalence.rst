@@ -53,6 +53,16 @@ and for the partition, which is tested inside the top's bench, lock, design and 
 lines on channels 0 to 3 in allread and in allwrite. ``alias_read_gbps`` is 59.46 at the top's
 period against its goal of 51.0, as with release 1.1's patched sources.
 
+CI
+--
+
+``make ci`` on commit f7ecdb5, pinned to four cores, passed all seven steps in 1,878 s: the
+partition's placement with its floorplan and scan checks, its placed netlist proved equal to its
+RTL, the early sign-off of both levels, the top's synthesis, and lock, design, bench, coverage and
+mutants at both levels. The top caught 26 of 30 mutants (86.7%) and 19 of 20 in control, with the
+survivors of release 1.1 (1, 10, 12 and 23, and 96 in control). The partition caught 29 of 30 and
+20 of 20 in control, with survivor 13.
+
 Not run
 -------
 

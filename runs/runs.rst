@@ -70,6 +70,7 @@ Run                                  Level         Stage reached           WNS (
 2026-12-25 release bars, working     mcfe_top_eco  sign-off PASS, release  +55.2     0         +10.5      0         0    16,171.5
 2026-12-25 CI trial, 9 cores         both          CI pass, 949 s          --        --        --         --        --   --
 2026-12-25 release 1.2 sources       both          synthesis, equivalence  --        --        --         --        --   --
+2026-12-25 CI, release 1.2 sources   both          CI pass, 1,878 s        --        --        --         --        --   --
 ===================================  ============  ======================  ========  ========  =========  ========  ===  ==========
 
 Records:
