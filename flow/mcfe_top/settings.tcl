@@ -60,10 +60,7 @@ set antenna_diode ""
 
 # placement
 set place_density 0.62
-# Setup repair before the tree sizes and rebuilds logic but adds no buffers, because a buffer on a
-# register's output puts the chain's next scan input behind it, and the tree stage then cannot order
-# that link by leaf (468 links and 3,400 hold cells more in the first layout of the respin).
-set repair_setup_flags {-skip_buffering}
+set repair_setup_flags {}
 # each band's channel-side crossing cells are fenced in a box of this height
 set fence_height 23.76
 set fence_density 0.6

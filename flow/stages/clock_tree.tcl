@@ -95,6 +95,35 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # leaf buffers, and each such link needs hold delay in shift. In every run of flops linked QN to SI
 # directly, the flops between the first and the last are put in order of their leaf clock net, the
 # nets nearest first, and by place within a net. The ends of each run keep their links.
+# Setup repair may have put a scan input behind a buffer of the previous register's output net. Such an
+# input goes back onto that register's own output net, so that its run stays whole.
+set links_moved 0
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set scan_input [$inst findITerm SI]
+    set net [$scan_input getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net eq "NULL" || $net eq [$scan_input getNet]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "QN"
+            && [string match SDF* [[[$driver getInst] getMaster] getName]]} {
+        $scan_input disconnect
+        $scan_input connect $net
+        incr links_moved
+    }
+}
+puts "clock tree: $links_moved scan inputs moved from behind repair buffers to their register's output"
+
 set scan_successor {}
 set scan_predecessor {}
 foreach inst [$block getInsts] {
