@@ -548,7 +548,7 @@ counts it from the late arrival, as it does the launch of an input budget.
 Every path to a link output therefore reads about 22 ps lower in the
 hand-off's session, and its worst path at FF moves from an input to an output.
 The paths are given in *Clock insertion and hand-off setup traces,
-2026-12-26*.
+2026-12-25*.
 
 .. list-table:: Worst link paths at FF in func, release 1.1
    :header-rows: 1
@@ -592,7 +592,8 @@ partitions included, and are what the chiplet's timer reads.
 
 A simulation of a top netlist also needs the partition's netlist, the
 project's memory models in ``rtl/macros`` and the kit's cell models, with its
-model of ``ICGx1_ASAP7_75t_R`` for the clock gates.
+models of ``ICGx1_ASAP7_75t_R`` and ``ICGx2_ASAP7_75t_R`` for the clock gates
+(the top's ``clk_link`` gates are built as ``ICGx2``).
 
 Memory models
 =============
