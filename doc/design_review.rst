@@ -230,7 +230,7 @@ yet is marked so.
      - low
      - The group takes the x1 and larger sizes and an AO22 with an inverter
        as the mux. The spread sets the count: 15 groups of 13 cells in the
-       partition (0.35% of its area) and 53 in the top (0.43%).
+       partition (0.35% of its area) and 57 in the top (0.44%).
      - the spares stage's count and share in each level's placement log,
        and the spread rule of the placed check, which fails on release
        1.1's layouts (*Spare-cell checks and the shift hold report, 2026-12-25*)
