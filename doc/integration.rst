@@ -181,11 +181,13 @@ input slew of 20 ps, read from the views' tables. A slower edge adds about
      - 151.1 to 175.6
      - 127.2 to 146.6
 
-The project's clock check reads the same trees on the flat layout, with the
-5% late derate and the port's driving cell. At SS it gives an insertion of
-330.4 ps and a skew of 46.4 ps for ``clk_link``, 290.0 to 311.9 ps within the
-top for the channel clocks and up to 322.6 ps through the partitions, with at
-most 51.4 ps of skew across the hierarchy. The specification's limits are 350
+The table above was read from release 1.1's views. The project's clock check
+reads the same trees on the flat layout, with the 5% late derate and the
+port's driving cell. On release 1.2's layouts in the working build it gives at
+SS an insertion of 322.8 ps and a skew of 42.2 ps for ``clk_link`` (330.4 and
+46.4 ps in release 1.1), 278.7 to 292.1 ps within the top for the channel
+clocks and up to 318.0 ps through the partitions, with at most 60.4 ps of skew
+across the hierarchy (51.4 ps in release 1.1). The specification's limits are 350
 ps within a level, 600 ps for clocks that cross into the partitions, 80 ps of
 skew within a level and 100 ps across the hierarchy.
 
@@ -199,19 +201,47 @@ Skew between clock ports
 
 In func the clocks are asynchronous, and skew between their ports changes no
 timed path. In shift all six ports carry the one tester clock, and every path
-between two clocks is timed as one waveform: the scan chains' lockup latches
-and the functional paths between the domains. Skew that the chiplet adds
-between two clock ports comes off the slack of these paths: off the hold
-slack when the capturing clock's port is late, and off the setup slack when
-it is early. The hold-buffer report of the top lists both for every pair of
-clocks at the slow and the fast corner. The least hold slack between two
-clocks in shift is 22.9 ps, from ``clk_ch0`` to ``clk_link`` and from
-``clk_ring`` to ``clk_ch0`` at FF, and the least setup slack 4.3 ns, so the
-chiplet may let the six clock ports arrive up to 22 ps apart in shift. On
-release 1.0's hand-off SPEF the least hold slack read 21.4 ps. Most pairs
-have far more room: the paths between two channel clocks, where a chain
-passes from one to the next, go only through lockup latches and hold about
-5 ns.
+between two clocks is timed as one waveform: the scan chains' lockup latches,
+the synchronizer stages, the partitions' scan inputs and outputs and the reset
+inputs. Skew that the chiplet adds between two clock ports comes off the slack
+of these paths: off the hold slack when the capturing clock's port is late,
+and off the setup slack when it is early.
+
+The chiplet must hold its six clock ports within 50 ps of each other in shift.
+The block is timed and repaired with that allowance as hold uncertainty
+between every two different clocks (58 ps with the 8 ps of the hold target),
+so the slack below is what remains beyond it. A scan flop's functional D pin
+takes no hold check from another clock in shift, since ``scan_en`` selects its
+scan input there. The hold-buffer report of each level lists the slack for
+every pair of clocks and the three least paths of each pair at SS and FF.
+
+.. list-table:: Least hold slack between two clocks in shift, beyond the 50 ps
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - Level
+     - SS
+     - FF
+     - Path at FF
+   * - Top
+     - 52.5 ps
+     - 13.2 ps
+     - ``rst_ch1_n`` (budget from ``clk_ch1``) into the first stage of
+       ``g_band[1].u_xing.u_chan_reset_at_link`` (``clk_link``)
+   * - Partition
+     - over 5.0 ns
+     - 5.0 ns
+     - a lockup latch of chain 3 into the ring node (``clk_ch`` to
+       ``clk_ring``); no other path joins the two clocks
+
+The next least pairs at FF are ``clk_ch0`` to ``clk_link`` (14.1 ps, the same
+reset input of band 0) and ``clk_ch3`` to ``clk_ring`` (22.7 ps, side array
+registers into ``scan_out[0]``). Paths between two channel clocks go only
+through lockup latches and hold about 5 ns. The least setup slack between two
+clocks in shift is 4.3 ns. In release 1.1 the least hold slack between two
+clocks was 22.9 ps with no allowance, so the ports could be skewed by 22 ps
+only. The figures come from the hand-off's sessions on the working build of
+release 1.2 (*Release 1.2 layouts, 2026-12-25*).
 
 Port budgets
 ============
@@ -466,12 +496,10 @@ A partition's full load is channel 0's share of a stream that it takes alone.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of the released levels in
-``build/handoff/mcfe_chan`` and ``build/handoff/mcfe_top_eco``, from the
-partition's routed database and from the database that release 1.1's ECO
-made of the top, and nothing else. The top's files are named after its module,
-``mcfe_top``, for which ``LEVEL`` stands below. It builds what is missing first, so from a clean
-checkout it routes both levels.
+``make handoff`` builds the views of both levels in ``build/handoff/mcfe_chan``
+and ``build/handoff/mcfe_top``, from their routed databases and nothing else.
+``LEVEL`` stands for the level's name below. It builds what is missing first,
+so from a clean checkout it routes both levels.
 
 .. list-table::
    :header-rows: 1

@@ -9,72 +9,73 @@ holds 36 SRAMs and four copies of the partition `mcfe_chan`, six clocks and two 
 
 <img src="doc/images/mcfe_top_routed.png" width="300" alt="mcfe_top after routing">
 
-The picture is the released top as the ECO leaves it (`make picture`, from the ECO level's image): the
-bias SRAMs on the west edge, each channel's eight regfiles in its band with its crossing unit's fence
-west of them, and the four partitions stacked on the east edge. The ECO's ten gates do not show at
-this scale.
+The picture is release 1.2's top from the working build (`make picture`): the bias SRAMs on the west
+edge, each channel's eight regfiles in its band with its crossing unit's fence west of them, and the
+four partitions stacked on the east edge.
 
 ## Status
 
-This is release 1.1. It is release 1.0's partition and release 1.0's routed top with one change, made
-as an ECO: the channel and bank hash fold A[35:32] in (*pavonite-mcfe specification*, section
-Release 1.1). Release 1.0 sent addresses that differ only in A[35:32] to one channel and one bank,
-so buffers 4 GB or 16 GB apart read at one channel's rate (27.2 GB/s). The ECO is the build level
-`mcfe_top_eco`: `eco/` holds the RTL and testbench patches, which the build applies to a copy, and
-`flow/stages/hash_eco.tcl` adds ten XOR and XNOR gates in front of the channel and bank folds of
-release 1.0's routed database, places them in the fill next to their drivers and loads with every
-other cell where it stands, routes the 22 nets that it touched and refills. No repair was needed.
-Release 1.0's RTL, testbench and scripts are unchanged, and `make` still builds its top as the
-ECO's start.
+Release 1.1 is the signed-off release: one `make signoff` from a clean checkout of commit c96cd19 gave
+SIGNOFF PASS for `mcfe_chan` and for the top as an ECO on release 1.0's routed layout, with every own
+check passing, and `signoff run --release` and `make handoff` followed (*Release 1.1, 2026-12-25*;
+records and README of that release at commit 9db5177). Release 1.0 is built by commit 874c71b
+(*Release 1.0, 2026-12-25*). Each release builds from its own commit.
 
-One `make signoff` from a clean checkout of commit c96cd19, with an empty environment, HOME and build
-folder, built the partition and release 1.0's top to GDS from the unpatched sources, proved release
-1.0's placed top equal to its RTL, made the ECO on that top and gave **SIGNOFF PASS** for the partition
-`mcfe_chan` (27 passed) and for the ECO's top `mcfe_top_eco` (30 passed, its frozen ports, pins, pin
-order, outline, clock tree and placement unchanged), and all seven of the project's own checks passed on
-the released layouts. It ran from 16:36 to 20:05 on 2026-12-25 and wrote runs/signoff.csv, equal row for
-row to the working build's run. `signoff run --release` then passed on both levels in the working build,
-whose release 1.0 databases are those of release 1.0's run and whose ECO level equals the clean run's:
-`mcfe_chan` 28 passed and `mcfe_top_eco` 31 passed, every figure within the record. `make handoff` then
-built every hand-off view of the partition and of the ECO's top in the same clone (moved to a553c4f,
-whose hand-off extracts its SPEF as the sign-off does). `signoff/pending` is empty. The runs are
-recorded in *Release 1.1, 2026-12-25* and *Release 1.1 hash ECO, 2026-12-25*. The top's figures below
-come from the ECO's sign-off, and the partition's from its run in the same make signoff, which repeated
-release 1.0's figures. Rows that name release 1.0's run keep its figures where they still hold. The
-commits after c96cd19 change the hand-off's extraction, the lines that the ECO stage prints, documents
-and records, and none of them changes what a stage or a check computes.
+Release 1.2 is a base respin and is **not signed off yet**. This commit holds its sources, constraints
+and flow, and both levels were laid out and judged in the working build (*Release 1.2 layouts,
+2026-12-25*). Its own `make signoff` from a clean checkout, alone on the machine, the release bars
+(`signoff run --release` after the record rows are written) and `make handoff` from that checkout
+have not been run. The changes from release 1.1:
 
-Run for release 1.1: the whole sign-off of both levels (lock, function, logic with the frozen check,
-layout, decks, timing and project checks), the project's seven checks on the ECO's layout, the
-release bars, `make handoff` and a CI trial. Not run for release 1.1: `make power-loads` on the
-ECO's layout, the protocol models (unchanged, and independent of the hash), timing with real memory
-views, a capture mode with test patterns, and dynamic IR.
+- The channel and bank hash of release 1.1 is in `rtl/top/mcfe_route.sv` and the testbench, and the
+  ECO level, its patches and its stage are gone. Each level's synthesized netlist is the same file as
+  release 1.1's and was proved equal to it with `make equivalence-previous-LEVEL`; the top's
+  synthesis in the working build, which read the new partition's views, is a different netlist
+  (*Release 1.2 sources against release 1.1*). RTL comments were trimmed, and no logic changed.
+- The chiplet may skew its six clock ports by 50 ps against each other in shift (release 1.1 allowed
+  22 ps). Both levels' shift constraints carry it as 58 ps of hold uncertainty between every two
+  different clocks, and both layouts are repaired against it. A scan flop's functional D pin, which
+  is not selected while `scan_en` is 1, takes no hold check from another clock in shift, because
+  repairing those pins doubled the top's hold cells and took its setup to +0.6 ps. Release 1.1's
+  layout fails the flat timing with the allowance (-27.7 ps at FF in shift, *Shift skew allowance on
+  release 1.1, 2026-12-25*).
+- Both levels hold groups of thirteen spare gates (no flop) for metal-only fixes, on a 30 um grid
+  wherever registers are: 15 groups in the partition and 57 in the top, 0.35% and 0.44% of the
+  standard-cell area, every register within 19.4 and 21.2 um of a spare. The placed check fails a
+  level without spares or with a register beyond 25 um, and the hold-buffer check counts a connected
+  spare buffer or inverter (*Spare-cell checks and the shift hold report, 2026-12-25*).
+- `clk_link`'s 116 clock gates are built as ICGx2 before its tree, since the gated branches set its
+  insertion (*Clock insertion and hand-off setup traces, 2026-12-25*): 322.8 ps against release
+  1.1's 330.4 ps.
+- The clock-tree stage moves a scan input that setup repair put behind a buffer back onto its
+  register's net, which kept 468 chain links from being ordered by leaf in the respin's first top.
+- The hand-off's lower setup at FF is explained: its session counts an output budget from the
+  reference register's early arrival and the sign-off from its late one (*pavonite-mcfe
+  integration*, section Hand-off views).
+
+Figures in the table come from the working build of commit f4eec34 (build inputs equal to those of
+b5e1601) unless a row names release 1.1. The partition's sign-off there is being repeated, because
+the first run overlapped a rebuild of its layout; the top's sign-off is in progress. Both are
+reported in *Release 1.2 layouts, 2026-12-25* and in the section below once done.
 
 Open and weak points:
 
-- The top's mutants are at their bar, 26 of 30 (86.7%), in release 1.0's run and again in the ECO's
-  sign-off, with the same four survivors (1, 10, 12 and 23) and 19 of 20 in control. The survivors
-  are argued to be unreachable by a short test or equivalent by reading the RTL, not by proof
-  (*Mutant survivors and full-load windows, 2026-12-25*). A clean re-run of release 1.0 at c75d234
-  (`make signoff` alone on the machine, ended 15:56 on 2026-12-25) caught 27 of 30 of the top's
-  mutants with two proved equivalent (90%). Mutant 10 (`g_band[3].u_xing.u_side.write` stuck at 1
-  in the fill of row 2) was proved equivalent there and survived in the release run, which had CI
-  running beside it. The sign-off counts a proof still open after about a minute as a survivor, so
-  whether this one finishes depends on the run. Each figure stays with its run.
-- clk_link's insertion is 330.4 ps against 350 ps.
-- In shift the chiplet may skew the clock ports by only 22 ps (hold of 22.9 ps from `clk_ch0` to
-  `clk_link` and from `clk_ring` to `clk_ch0` at FF, in the hand-off's sessions).
-- The top's worst setup path at SS, the bias SRAM into `u_route.rg_rdata[1]`, reads 0.7 ps less after
-  the ECO than in release 1.0, though no new gate is on it. The cause was not traced.
-- The hand-off's session reads the top's setup at FF 14 ps below the sign-off (265.7 against 280.1
-  ps). The two timers were seen to treat an output budget's reference register differently on release
-  1.0's layout, which may be the cause, but the path was not read.
+- Release 1.2's clean `make signoff` run alone, the release bars, `make handoff` from that checkout
+  and `make power-loads` on the new layouts are not run.
+- The top's mutants were at their bar in release 1.1 (26 of 30, the same four survivors). The
+  respin's draw on the sources was the same in CI (26 of 30, 19 of 20 in control), and survivors
+  still rest on a reading of the RTL.
+- The partition's worst setup path at sign-off, the west input `cr_ready` into the issue unit
+  through a hold buffer that the input's minimum delay needs, fell from +116.0 to +45.0 ps between
+  layouts. It is met, and it was not traced further. Its layout also did not repeat exactly
+  between two runs with the same commands (1,726 and 1,715 hold cells).
+- `clk_link`'s insertion fell by 7.6 ps, less than the trace's 19.5 ps for the low-threshold gate,
+  which was not used because the project's simulation checks carry only the regular-threshold
+  cell models.
+- `flow/mcfe_*/settings.tcl` still sets an empty `repair_setup_flags`, left from a repair option
+  that did not stop the buffering above.
 - Every path through a macro rests on a typical-only model and is an estimate, and so is the macro
-  share of the power (below).
-- The hand-off's timing sessions and the sign-off pick the register of a clock's mean arrival, from
-  which the port budgets count, each on its own, so their hold at FF can differ by up to about 1.4 ps
-  on the same SPEF (*pavonite-mcfe integration*, section Hand-off views). The sign-off's figures are
-  the block's margins.
+  share of the power.
 - The testbench's phase of buffers 4 GB apart gives a port rate. The controller model charges
   nothing for a row change, so the bank spread is checked per request and not measured as
   throughput.
@@ -172,28 +173,26 @@ The test command is
 
     make ci
 
-It makes the patched copy of the sources and runs the sign-off checks of the released sources (lock,
-design description, the testbench, coverage and mutants) for the partition and for the ECO's top,
-beside the partition's flow through placement with its floorplan and placement checks, then the
-equivalence of the placed partition with its RTL, the synthesis of the patched copy and the early
-sign-off of both released levels, and ends with a line that counts passed and failed steps, with
-each step's time. A clean clone of a553c4f passed it in 949 s beside the release bars' run on the
-working build (*Release 1.1, 2026-12-25*).
+It runs the sign-off checks of the sources (lock, design description, the testbench, coverage and
+mutants) for the partition and for the top, beside the partition's flow through placement with its
+floorplan, spare spread and placement checks, then the equivalence of the placed partition with its
+RTL, the top's synthesis and the early sign-off of both levels, and ends with a line that counts
+passed and failed steps, with each step's time. A clean clone of f7ecdb5 (release 1.2's sources)
+passed it in 1,878 s on four cores, and a trial of 15a3993 is recorded in *Release 1.2 layouts,
+2026-12-25*.
 
-`make signoff` builds the partition and release 1.0's top from the committed files to GDS, with an ECO
-stage on each routed database that repairs what is left below its margins in the sign-off's own
-conditions, proves release 1.0's placed top equal to its RTL, builds the ECO level
-(`make route-mcfe_top_eco`) on release 1.0's routed top, and runs the `signoff` command on the
-partition and on the ECO's top (with `--record` unless `SIGNOFF_FLAGS` says otherwise) and then the
-project's own checks on the released layouts, and names every target that failed. Release 1.0's own
-sign-off stays on record and is not rerun (`make signoff-mcfe_top` runs it). `make handoff` builds,
-from the partition's and the ECO's routed databases, the GDS, LEF, Liberty at three corners,
-netlist, SPEF, the constraints of both modes and the hold-buffer report with the worst slack of
-each mode at SS and FF, in `build/handoff/mcfe_chan` and `build/handoff/mcfe_top_eco` (files named
-as the module, `mcfe_top`). `make power-loads` runs the sign-off's power and IR checks on each of
-release 1.0's levels at full load. `make route-LEVEL`, `views-LEVEL` and `place-LEVEL` build single
-steps, and `make model` runs the protocol models, which are not part of CI. Stages are redone when
-the content of their inputs changes, and results go to `build/`.
+`make signoff` builds both levels from the committed files to GDS, with an ECO stage on each routed
+database that repairs what is left below its margins in the sign-off's own conditions, runs the
+`signoff` command on the partition and on the top (with `--record` unless `SIGNOFF_FLAGS` says
+otherwise) and then the project's own checks, and names every target that failed. `make handoff`
+builds, from both routed databases, the GDS, LEF, Liberty at three corners, netlist, SPEF, the
+constraints of both modes and the hold-buffer report with the worst slack of each mode at SS and FF
+and the least hold paths between clocks in shift, in `build/handoff/mcfe_chan` and
+`build/handoff/mcfe_top`. `make power-loads` runs the sign-off's power and IR checks on each level at
+full load. `make equivalence-previous-LEVEL PREVIOUS_NETLIST=...` proves a level's synthesized netlist
+equal to another release's. `make route-LEVEL`, `views-LEVEL` and `place-LEVEL` build single steps,
+and `make model` runs the protocol models, which are not part of CI. Stages are redone when the
+content of their inputs changes, and results go to `build/`.
 
 The project needs the installed `signoff` command, which judges every level, and the tools listed in
 `tools/README.rst`, which also says which tool runs each step. The kit is the ASAP7 platform of the
