@@ -71,6 +71,13 @@ Run                                  Level         Stage reached           WNS (
 2026-12-25 CI trial, 9 cores         both          CI pass, 949 s          --        --        --         --        --   --
 2026-12-25 release 1.2 sources       both          synthesis, equivalence  --        --        --         --        --   --
 2026-12-25 CI, release 1.2 sources   both          CI pass, 1,878 s        --        --        --         --        --   --
+2026-12-25 allowance on release 1.1  mcfe_top_eco  flat timing FAIL        --        --        -27.7      --        --   --
+2026-12-25 1.2 partition             mcfe_chan     GDS, own checks pass    +41.0     0         +13.4      0         0    5,376.5
+2026-12-25 1.2 top A, allowance      mcfe_top      GDS                     +10.3     0         +11.5      0         0    15,908.4
+2026-12-25 1.2 top B, D pins         mcfe_top      ECO (stopped)           +15.4     0         +12.1      --        0    --
+2026-12-25 1.2 top C, ICGx2 gates    mcfe_top      global route, stopped   +14.2     0         +3.9       --        --   --
+2026-12-25 1.2 top D, scan links     mcfe_top      GDS, own checks pass    +49.8     0         +14.2      0         0    16,249.3
+2026-12-25 CI trial, 1.2, 3 cores    both          CI pass, 2,433 s        --        --        --         --        --   --
 ===================================  ============  ======================  ========  ========  =========  ========  ===  ==========
 
 Records:
@@ -119,3 +126,12 @@ Records:
 - *Release 1.2 sources against release 1.1*: the synthesized netlists of both levels from release
   1.2's sources proved equal to release 1.1's, the same check failing against release 1.0's top,
   and the bench on the new sources.
+- *Shift skew allowance on release 1.1, 2026-12-25*: release 1.1's layout timed flat with the 50 ps
+  allowance between clock ports in shift, which fails at FF.
+- *Spare-cell checks and the shift hold report, 2026-12-25*: the placed check's spread rule, the
+  hold-buffer check's spare rules and the hand-off's least hold paths between clocks, each failing
+  on a bad input.
+- *Clock insertion and hand-off setup traces, 2026-12-25*: ``clk_link``'s insertion traced to its
+  clock gates, trials of the tree, and the hand-off's lower setup at FF traced to the output budgets.
+- *Release 1.2 layouts, 2026-12-25*: the partition's layout and the top's four, the hold cells that
+  the D pins and the cut scan runs cost, and the sign-off of the layouts in the working build.
