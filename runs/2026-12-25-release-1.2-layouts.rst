@@ -97,4 +97,30 @@ and hand-off setup traces, 2026-12-25* proposed (116 gates). The channel clocks'
 size, because their top trees are balanced to the partitions' insertion.
 
 Spares in D: 57 groups (741 cells, 66.5 um2, 0.44% of the standard-cell area), all on the grid; the
-farthest register lies 21.2 um from a spare. A and B had 53 groups, since their placement differed.
+farthest register lies 21.0 um from a spare. A and B had 53 groups, since their placement differed.
+
+Sign-off in the working build
+-----------------------------
+
+The sign-offs below ran without ``--record``, so the record item compares every figure with release
+1.1's rows of runs/signoff.csv and fails where the respin moved one. The release's own ``make
+signoff`` writes the new rows.
+
+The partition's first sign-off started at 22:48 on the layout of 22:39 while the top's build of
+22:53 rebuilt the partition from the clock tree on, after the tree stage's change, so its items read
+two layouts. It was set aside and run again on the rebuilt layout (23:53 to 00:43)::
+
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  record       16 of 25 items passed
+            fail setup_slack_ns: 0.05417, recorded as 0.11597 (within 0.0235)
+            fail bench_full_link_from_ns: 1515.8, recorded as 710.3 (within 14.2)
+    SIGNOFF FAIL mcfe_chan (not signed off): 27 passed; failed: record
+
+Every item but the record passed: setup +54.2 ps, hold +13.1 ps, coverage 100% of lines and
+branches, mutants 29 of 30 and 20 of 20, power 4.32 mW, IR drop 0.21%. The record's other misses are
+the full-load windows, which the 4 GB phase at the start of allread moved by about 800 ns, the
+exception count (12 for 11, the D-pin exception), and the wire length. The worst setup path is now
+the west input ``cr_ready`` into ``u_issue.mc_rd_ready`` through a hold buffer of 47.8 ps that the
+input's minimum delay of 0 needs; release 1.1 read +116.0 ps on another path.
