@@ -29,7 +29,6 @@ set antenna_diode ""
 
 # placement
 set place_density 0.65
-set repair_setup_flags {}
 set port_max_slew 100
 
 # clock tree

@@ -60,7 +60,6 @@ set antenna_diode ""
 
 # placement
 set place_density 0.62
-set repair_setup_flags {}
 # each band's channel-side crossing cells are fenced in a box of this height
 set fence_height 23.76
 set fence_density 0.6

@@ -29,7 +29,7 @@ set_max_transition $port_max_slew [all_outputs]
 repair_design
 
 # setup at the slow corner
-repair_timing -setup {*}$repair_setup_flags
+repair_timing -setup
 global_connect
 
 run_hook repair

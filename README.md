@@ -41,7 +41,7 @@ have not been run. The changes from release 1.1:
   release 1.1, 2026-12-25*).
 - Both levels hold groups of thirteen spare gates (no flop) for metal-only fixes, on a 30 um grid
   wherever registers are: 15 groups in the partition and 57 in the top, 0.35% and 0.44% of the
-  standard-cell area, every register within 19.4 and 21.2 um of a spare. The placed check fails a
+  standard-cell area, every register within 19.4 and 21.0 um of a spare. The placed check fails a
   level without spares or with a register beyond 25 um, and the hold-buffer check counts a connected
   spare buffer or inverter (*Spare-cell checks and the shift hold report, 2026-12-25*).
 - `clk_link`'s 116 clock gates are built as ICGx2 before its tree, since the gated branches set its
@@ -66,7 +66,7 @@ Open and weak points:
   respin's draw on the sources was the same in CI (26 of 30, 19 of 20 in control), and survivors
   still rest on a reading of the RTL.
 - The partition's worst setup path at sign-off, the west input `cr_ready` into the issue unit
-  through a hold buffer that the input's minimum delay needs, fell from +116.0 to +45.0 ps between
+  through a hold buffer that the input's minimum delay needs, fell from +116.0 to +54.2 ps between
   layouts. It is met, and it was not traced further. Its layout also did not repeat exactly
   between two runs with the same commands (1,726 and 1,715 hold cells).
 - `clk_link`'s insertion fell by 7.6 ps, less than the trace's 19.5 ps for the low-threshold gate,
