@@ -72,8 +72,6 @@ Open and weak points:
 - `clk_link`'s insertion fell by 7.6 ps, less than the trace's 19.5 ps for the low-threshold gate,
   which was not used because the project's simulation checks carry only the regular-threshold
   cell models.
-- `flow/mcfe_*/settings.tcl` still sets an empty `repair_setup_flags`, left from a repair option
-  that did not stop the buffering above.
 - Every path through a macro rests on a typical-only model and is an estimate, and so is the macro
   share of the power.
 - The testbench's phase of buffers 4 GB apart gives a port rate. The controller model charges
