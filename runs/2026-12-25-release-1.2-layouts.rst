@@ -124,3 +124,57 @@ the full-load windows, which the 4 GB phase at the start of allread moved by abo
 exception count (12 for 11, the D-pin exception), and the wire length. The worst setup path is now
 the west input ``cr_ready`` into ``u_issue.mc_rd_ready`` through a hold buffer of 47.8 ps that the
 input's minimum delay of 0 needs; release 1.1 read +116.0 ps on another path.
+
+The top's sign-off ran from 23:21 to 02:00 on layout D::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       28 of 28 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  levels       0 of 1 items passed
+            fail mcfe_chan: no run of its own has judged this GDS
+    FAIL  record       17 of 25 items passed
+            fail power_mw: 289.36, recorded as 306.05 (within 6.12)
+    SIGNOFF FAIL mcfe_top (not signed off): 28 passed; failed: levels, record
+
+Setup is +54.8 ps at SS (``ch0_req_ready`` into ``u_chan0``; release 1.1 +55.2 ps) and hold +14.0
+ps at FF (a synchronizer stage; release 1.1 +10.5 ps), in both modes. Coverage is 99.93% and 99.83%,
+mutants 26 of 30 and 19 of 20 with release 1.1's survivors (1, 10, 12 and 23; 96 in control), IR
+drop 1.40%. The levels item needs a passing run of the partition, and its power item ran while the
+partition's second run was still going, so the partitions counted by their Liberty alone, 17.4 mW
+less than with their own runs. Both follow from running the levels side by side without
+``--record``; the release's ``make signoff`` runs the partition first and records it.
+
+The project's seven checks passed on layouts D and the rebuilt partition (23:36 to 23:43):
+
+=======================================  ==================  ==================
+Figure                                   Release 1.1         Release 1.2
+=======================================  ==================  ==================
+Top setup, SS (sign-off)                 +55.2 ps            +54.8 ps
+Top hold, FF (sign-off)                  +10.5 ps            +14.0 ps
+Partition setup, SS (sign-off)           +116.0 ps           +54.2 ps
+Partition hold, FF (sign-off)            +9.5 ps             +13.1 ps
+Flat setup, SS                           +60.3 ps            +34.5 ps
+Flat hold, FF, both modes                +10.1 ps            +13.4 ps, with the allowance
+Least hold between clocks in shift, FF   22.9 ps, no allow.  13.2 ps beyond 50 ps
+Hold-buffer share, partition / top       3.41% / 3.23%       3.83% / 3.03%
+clk_link insertion / skew, SS            330.4 / 46.4 ps     322.8 / 42.2 ps
+Partition clk_ch insertion / skew        255.0 / 26.7 ps     254.2 / 33.5 ps
+Skew across the hierarchy                51.4 ps             60.4 ps
+Top placed cells / partition cells       92,988 / 34,937     93,463 / 35,006
+Spares, partition / top                  none                195 / 741 cells, 0.35% / 0.44%
+Power, workload, partition / top         4.35 / 306.1 mW     4.32 / 289.4 mW (partitions left out)
+Power, all-read / all-write, top         303.0 / 311.4 mW    303.5 / 312.1 mW
+IR drop, partition / top                 0.26% / 1.40%       0.21% / 1.40%
+=======================================  ==================  ==================
+
+Release 1.1's full-load power is that of release 1.0's layouts. ``make power-loads`` ran on the
+working build's layouts (THREADS=3, 23:55 to 01:34): partition 7.14 mW all-read and 6.75 mW
+all-write, IR 0.22%; top 303.5 and 312.1 mW, IR 1.41%.
+
+CI ran on a clean clone of 15a3993 with an empty environment and HOME on three cores beside the
+sign-offs: 7 passed, 0 failed, 2,433 s.
+
+Not run: release 1.2's ``make signoff`` from a clean checkout alone on the machine, ``signoff run
+--release``, ``make handoff`` from that checkout (the working build's hand-off ran at 23:44 and
+gave the shift pair figures above), tests for the top's surviving mutants, and the protocol models
+(unchanged).

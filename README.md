@@ -53,10 +53,12 @@ have not been run. The changes from release 1.1:
   reference register's early arrival and the sign-off from its late one (*pavonite-mcfe
   integration*, section Hand-off views).
 
-Figures in the table come from the working build of commit f4eec34 (build inputs equal to those of
-b5e1601) unless a row names release 1.1. The partition's sign-off there is being repeated, because
-the first run overlapped a rebuild of its layout; the top's sign-off is in progress. Both are
-reported in *Release 1.2 layouts, 2026-12-25* and in the section below once done.
+Figures in the table come from the working build, whose layouts were built from the inputs of
+commit b5e1601; later commits change documents, records, the tools' table and the repair stage's
+option list, which was empty in every run, so no stage computes anything else. The partition's and
+the top's sign-offs there gave every item but the record (and, at the top, the levels item that
+needs the partition's own pass), and all seven of the project's checks passed (*Release 1.2 layouts,
+2026-12-25*).
 
 Open and weak points:
 
@@ -78,42 +80,49 @@ Open and weak points:
   nothing for a row change, so the bank spread is checked per request and not measured as
   throughput.
 
-| target | limit | measured | run |
+| target | limit | measured, release 1.2 (working build) | run |
 |---|---|---|---|
-| Sustained throughput (bench `workload`) | ≥ 51.0 GB/s | 59.20 GB/s | ECO sign-off bench |
-| Buffers 4 GB apart, reads at the ports (bench `allread`, first phase) | ≥ 51.0 GB/s (ECO goal) | 59.46 GB/s, each channel exactly a quarter, every bank as the fold gives; 27.24 GB/s on release 1.0's RTL | ECO sign-off bench |
+| Sustained throughput (bench `workload`) | ≥ 51.0 GB/s | 59.20 GB/s | top sign-off bench |
+| Buffers 4 GB apart, reads at the ports (bench `allread`, first phase) | ≥ 51.0 GB/s (goal) | 59.46 GB/s, each channel exactly a quarter, every bank as the fold gives; 27.24 GB/s on release 1.0's RTL | top sign-off bench and goals |
 | Request latency, west to east | ≤ 15.995 ns (7 link + 8 channel clocks) | 14.289 ns | bench `latency` |
 | Read return, east to west | ≤ 12.467 ns (5 channel + 7 link clocks) | 9.877 ns | bench `latency` |
-| All-write stream (review finding 6) | about the full link | 53.93 GB/s (54.02 GB/s in release 1.0) | bench `allwrite` |
+| All-write stream (review finding 6) | about the full link | 53.93 GB/s | bench `allwrite` |
 | Testbench runs | all pass | 19 of 19 items at the top, 15 of 15 at the partition, RTL and both netlists | sign-off bench and gatesim |
-| Coverage | 90% lines and branches | top 99.93% / 99.83% on the patched copy, partition 100% / 100% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% in control | top 26 of 30 (86.7%) / 19 of 20 (95%) on the patched copy, partition 29 of 30 / 20 of 20 | sign-off mutants |
-| Partition size | 27,000 cells planned | 27,676 synthesized at QUEUE_DEPTH 48, 27,671 counted by the size check | sign-off size |
-| Top size (own logic) | 54,000 planned, 81,000 allowed | 53,382 synthesized from the patched copy, 53,350 counted by the size check (release 1.0: 53,449 and 53,399) | ECO sign-off size |
-| Whole block | about 126,000 placed cells | 164,051 synthesized, 232,047 placed | specification, RTL freeze (layouts of 8a0913c) |
-| Partition setup, clk_ch 1.176 ns at SS | ≥ 0 | +116.0 ps | partition sign-off |
-| Partition hold, SS and FF, func and shift | ≥ 0 | +9.5 ps (FF) | partition sign-off |
-| Top setup, clk_link 0.941 ns at SS | ≥ 0 | +55.2 ps (bias SRAM into `u_route`, timed with the partition's views; +55.9 ps in release 1.0) | ECO sign-off |
-| Top hold, SS and FF, func and shift | ≥ 0 | +10.5 ps (FF, link input ports; +9.3 ps in release 1.0) | ECO sign-off |
-| Flat timing across the hierarchy, both modes | ≥ 0 | setup +60.3 ps, hold +10.1 ps (FF, link input ports) | own check on the ECO's layout |
-| Clock skew within a level | 80 ps | partition 26.7 ps, top 46.4 ps (clk_link), at SS | own check |
-| Clock skew across the hierarchy | 100 ps | 51.4 ps (clk_ch1) | own check |
-| Insertion delay within a level | 350 ps | partition 255.0 ps; top 330.4 ps on clk_link, 290.0 to 311.9 ps on the channel clocks | own check |
-| Insertion delay across the hierarchy | 600 ps | 322.6 ps (clk_ch0) | own check |
-| Hold-buffer area | 8% partition, 10% top | 3.41%, 3.23% | own check |
+| Coverage | 90% lines and branches | top 99.93% / 99.83%, partition 100% / 100% | sign-off coverage |
+| Mutants caught | 85% of 30, 70% in control | top 26 of 30 (86.7%) / 19 of 20, the same four survivors as release 1.1; partition 29 of 30 / 20 of 20 | sign-off mutants |
+| Partition size | 27,000 cells planned, 81,000 allowed | 27,676 synthesized at QUEUE_DEPTH 48 | sign-off size |
+| Top size (own logic) | 54,000 planned, 81,000 allowed | 53,515 synthesized, 53,445 counted by the size check | sign-off size |
+| Whole block | about 126,000 placed cells | 233,487 placed (93,463 in the top and 35,006 in each partition), spares included | own targets check |
+| Partition setup, clk_ch 1.176 ns at SS | ≥ 0 | +54.2 ps (west input `cr_ready`; +116.0 ps in release 1.1) | partition sign-off |
+| Partition hold, SS and FF, func and shift | ≥ 0 | +13.1 ps (FF) | partition sign-off |
+| Top setup, clk_link 0.941 ns at SS | ≥ 0 | +54.8 ps (`ch0_req_ready` into `u_chan0`, timed with the partition's views; +55.2 ps in release 1.1) | top sign-off |
+| Top hold, SS and FF, func and shift | ≥ 0 | +14.0 ps (FF, a synchronizer stage; +10.5 ps in release 1.1), also in shift with the 50 ps allowance | top sign-off |
+| Flat timing across the hierarchy, both modes | ≥ 0 | setup +34.5 ps (`ch0_req_ready` into `u_chan0`), hold +13.4 ps (FF), with the shift allowance | own check |
+| Clock-port skew allowed in shift | ≥ 50 ps | 50 ps timed, and 13.2 ps (FF) and 52.5 ps (SS) of hold beyond it at the top, 5.0 ns in the partition; release 1.1 allowed 22 ps | hand-off sessions |
+| Clock skew within a level | 80 ps | partition 33.5 ps, top 42.2 ps (clk_link), at SS | own check |
+| Clock skew across the hierarchy | 100 ps | 60.4 ps (clk_ch1) | own check |
+| Insertion delay within a level | 350 ps | partition 254.2 ps; top 322.8 ps on clk_link (330.4 ps in release 1.1), 278.7 to 292.1 ps on the channel clocks | own check |
+| Insertion delay across the hierarchy | 600 ps | 318.0 ps (clk_ch1) | own check |
+| Hold-buffer area | 8% partition, 10% top | 3.83%, 3.03% (release 1.1: 3.41%, 3.23%) | own check |
+| Spare gates | a group within about 25 um of every register | 15 groups in the partition, 57 in the top (195 and 741 cells, 0.35% and 0.44% of the area); farthest register 19.4 and 21.0 um | placed check |
 | SLVT share | ≤ 32% | 0% at both levels | own check |
 | Start utilization | 52% partition, 53% top | 52.0%; 52.7% beside the partition stack | floorplan check |
 | Channels between partitions | ≤ 12 um | 11.88 um | own check |
 | Die area (goal) | 8,450 um2 partition, 79,807 um2 top | 8,449.1 um2; 79,806 um2 | sign-off goals |
-| Power, sustained workload at TT | -- | partition 4.34 mW, top 306.1 mW (split below) | sign-off power |
-| Power at full load (all-read, all-write) | -- | partition 7.20 mW all-read, 6.81 mW all-write (channel 0 alone); top 303.0 mW all-read, 311.4 mW all-write (link at its full rate) | `make power-loads` on release 1.0's layouts, not rerun on the ECO's |
-| Static IR drop, sustained workload | 1% partition, 2% top | 0.26%, 1.40% | sign-off ir |
-| ECO: frozen ports, pins, pin order, outline, clock tree, placement | unchanged | all unchanged | ECO sign-off frozen |
-| ECO: cells added, removed, moved; nets rerouted (goals) | ≤ 12, 0, 0; ≤ 36 | 10, 0, 0 (0 resized); 34 | ECO sign-off goals |
-| Static IR drop, full load | 1% partition, 2% top | partition 0.26% in both runs; top 1.41% all-read and all-write | `make power-loads` on release 1.0's layouts |
-| Scan shift, reset X | every chain shifts; no unknown control output | 20 chains at the top (16 through the partitions) and 4 in the partition, 0 errors; RTL and final netlists, 0 unknown | own checks |
+| Power, sustained workload at TT | -- | partition 4.32 mW; top 289.4 mW without the partitions' own power, which its run did not find (about 306.6 mW with 4 x 4.32 mW; release 1.1 306.1 mW) | sign-off power |
+| Power at full load (all-read, all-write) | -- | partition 7.14 mW all-read, 6.75 mW all-write (channel 0 alone); top 303.5 mW all-read, 312.1 mW all-write | `make power-loads` |
+| Static IR drop, sustained workload | 1% partition, 2% top | 0.21%, 1.40%; full load 0.22% and 1.41% | sign-off ir |
+| Scan shift, reset X | every chain shifts; no unknown control output | 20 chains at the top (51,227 flops, 16 chains through the partitions) and 4 in the partition, 0 errors; RTL and final netlists, 0 unknown | own checks |
 | DRC, LVS, routing | clean | pass at both levels, 0 router violations | sign-off |
 | Die outline | about 1.3:1 | 247.968 x 321.840 um (1.30:1); partition 128.250 x 65.880 um | floorplan |
+
+The sign-offs of the working build (partition 23:53 to 00:43, top 23:21 to 02:00) ran without
+`--record`. Every item passed except the record, which compares with release 1.1's rows and fails
+where the respin moved a figure (the full-load windows, the exception counts, the partition's
+setup), and, at the top, the levels item, which needs a passing run of the partition on the same
+GDS. The power item of the top ran before the partition's run had ended, so it counted the
+partitions by their Liberty alone. These are not sign-off passes. In release 1.2's top the clock
+network takes 6.0 mW, registers 9.3 mW and logic 16.9 mW, close to release 1.0's split below.
 
 Paths through the regfiles and SRAMs rest on their typical-only models with a 10% derate, and the
 top is timed with the partition's views, so the top's timing figures are estimates.
