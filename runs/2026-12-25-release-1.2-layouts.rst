@@ -160,7 +160,7 @@ Hold-buffer share, partition / top       3.41% / 3.23%       3.83% / 3.03%
 clk_link insertion / skew, SS            330.4 / 46.4 ps     322.8 / 42.2 ps
 Partition clk_ch insertion / skew        255.0 / 26.7 ps     254.2 / 33.5 ps
 Skew across the hierarchy                51.4 ps             60.4 ps
-Top placed cells / partition cells       92,988 / 34,937     93,463 / 35,006
+Top placed cells / partition cells       92,309 / 34,937     93,463 / 35,006
 Spares, partition / top                  none                195 / 741 cells, 0.35% / 0.44%
 Power, workload, partition / top         4.35 / 306.1 mW     4.32 / 289.4 mW (partitions left out)
 Power, all-read / all-write, top         303.0 / 311.4 mW    303.5 / 312.1 mW
