@@ -78,7 +78,7 @@ Run                                  Level         Stage reached           WNS (
 2026-12-25 1.2 top C, ICGx2 gates    mcfe_top      global route, stopped   +14.2     0         +3.9       --        --   --
 2026-12-25 1.2 top D, scan links     mcfe_top      GDS, own checks pass    +49.8     0         +14.2      0         0    16,249.3
 2026-12-25 1.2 sign-off, working     mcfe_chan     sign-off, record fails  +54.2     0         +13.1      0         0    5,376.5
-2026-12-25 1.2 sign-off, working     mcfe_top      sign-off, levels/record  +54.8     0         +14.0      0         0    16,249.3
+2026-12-25 1.2 sign-off, working     mcfe_top      sign-off, 2 items fail  +54.8     0         +14.0      0         0    16,249.3
 2026-12-25 CI trial, 1.2, 3 cores    both          CI pass, 2,433 s        --        --        --         --        --   --
 ===================================  ============  ======================  ========  ========  =========  ========  ===  ==========
 
