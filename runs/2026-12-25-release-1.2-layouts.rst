@@ -173,6 +173,8 @@ all-write, IR 0.22%; top 303.5 and 312.1 mW, IR 1.41%.
 
 CI ran on a clean clone of 15a3993 with an empty environment and HOME on three cores beside the
 sign-offs: 7 passed, 0 failed, 2,433 s.
+A second clean clone, of 664268a, ran it alone on the machine after the sign-offs: 7 passed, 0
+failed, 859 s.
 
 Not run: release 1.2's ``make signoff`` from a clean checkout alone on the machine, ``signoff run
 --release``, ``make handoff`` from that checkout (the working build's hand-off ran at 23:44 and

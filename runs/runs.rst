@@ -80,6 +80,7 @@ Run                                  Level         Stage reached           WNS (
 2026-12-25 1.2 sign-off, working     mcfe_chan     sign-off, record fails  +54.2     0         +13.1      0         0    5,376.5
 2026-12-25 1.2 sign-off, working     mcfe_top      sign-off, 2 items fail  +54.8     0         +14.0      0         0    16,249.3
 2026-12-25 CI trial, 1.2, 3 cores    both          CI pass, 2,433 s        --        --        --         --        --   --
+2026-12-25 CI trial, 1.2, alone       both          CI pass, 859 s          --        --        --         --        --   --
 ===================================  ============  ======================  ========  ========  =========  ========  ===  ==========
 
 Records:

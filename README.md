@@ -185,8 +185,8 @@ mutants) for the partition and for the top, beside the partition's flow through 
 floorplan, spare spread and placement checks, then the equivalence of the placed partition with its
 RTL, the top's synthesis and the early sign-off of both levels, and ends with a line that counts
 passed and failed steps, with each step's time. A clean clone of f7ecdb5 (release 1.2's sources)
-passed it in 1,878 s on four cores, and a trial of 15a3993 is recorded in *Release 1.2 layouts,
-2026-12-25*.
+passed it in 1,878 s on four cores, and a clean clone of 664268a with an empty environment and HOME
+passed it in 859 s alone on the machine (*Release 1.2 layouts, 2026-12-25*).
 
 `make signoff` builds both levels from the committed files to GDS, with an ECO stage on each routed
 database that repairs what is left below its margins in the sign-off's own conditions, runs the
