@@ -148,6 +148,7 @@ module mcfe_chan_issue
   logic                       offer_valid_next;
   logic                       free_valid;
   logic [SLOT_INDEX_BITS-1:0] free_slot;
+  logic [BUFFER_LINES-1:0]    slot_waiting;
   logic                       rd_take;
   logic                       rd_expected;
   logic                       rd_discard;
@@ -167,8 +168,11 @@ module mcfe_chan_issue
     free_slot <= rb_free_slot;
   end
 
+  // A slot whose last beat is still in return_valid has both its beats already. The mask is taken from
+  // flops alone, so the tag still meets a single lookup.
+  assign slot_waiting = slot_busy & ~slot_returned & ~(return_valid ? BUFFER_LINES'(1) << return_slot : '0);
   assign rd_take = mc_rd_valid && mc_rd_ready;
-  assign rd_expected = slot_busy[mc_rd_tag] && !slot_returned[mc_rd_tag];
+  assign rd_expected = slot_waiting[mc_rd_tag];
   assign rd_discard = slot_dropped[mc_rd_tag] || flush;
 
   // a last beat changes its slot a clock later, to keep the lookup alone on the east input path
