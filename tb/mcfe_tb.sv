@@ -2125,9 +2125,34 @@ module mcfe_tb;
     end
     #(20ns);
     for (int c = 0; c < 4; c++) begin
-      word = dropped[c] >= 32'hfffe ? 32'hffff : dropped[c] + 2;
-      reg_expect(c + 1, REG_DROPPED_READS, word, $sformatf("ch%0d DROPPED_READS after two stray beats", c));
+      dropped[c] = dropped[c] >= 32'hfffe ? 32'hffff : dropped[c] + 2;
+      reg_expect(c + 1, REG_DROPPED_READS, dropped[c], $sformatf("ch%0d DROPPED_READS after two stray beats", c));
     end
+
+    // Both beats of a read fill its slot, so a pair with the same tag after them, even in the very next
+    // clock, is dropped and counted, and the read is answered with its own line.
+    section("stray read data after a read's last beat");
+    mc_profile(100, 100, 0, 0, 0, 0);
+    for (int gap = 0; gap <= 4; gap++) begin
+      list.delete();
+      for (int c = 0; c < 4; c++) begin
+        env.mc_cfg[c].stray_gap = gap;
+        list.push_back(read_to(c));
+      end
+      send_batch(list);
+      wait_answered(list, 3000.0);
+      for (int c = 0; c < 4; c++) begin
+        while (env.mc_cfg[c].stray_gap >= 0 || env.mc[c].busy())
+          @(posedge clk_ch[c]);
+      end
+      #(20ns);
+      for (int c = 0; c < 4; c++) begin
+        dropped[c] = dropped[c] >= 32'hfffe ? 32'hffff : dropped[c] + 2;
+        reg_expect(c + 1, REG_DROPPED_READS, dropped[c],
+                   $sformatf("ch%0d DROPPED_READS after a stray pair %0d clocks after a read's last beat", c, gap));
+      end
+    end
+    require("stray_after_last", 20);
 
     // One granule in each SRAM gets a state, and requests to every granule that differs from it in one
     // bit of word or field must still see host bias.

@@ -259,6 +259,7 @@ package mcfe_tb_pkg;
     bit hold_req = 0;
     real stall_at_ns = -1.0;
     int spurious_slot = -1;
+    int stray_gap = -1;
     int req_pace = 0;
     int req_budget = -1;
     bit poison_alternate = 0;
@@ -1262,6 +1263,8 @@ package mcfe_tb_pkg;
     bit rd_poison = 0;
     tb_read_job current;
     int current_beat = 0;
+    int stray_slot = -1;
+    int stray_wait = 0;
 
     bit req_waiting = 0;
     logic [MC_DESC_BITS-1:0] req_waiting_desc = '0;
@@ -1295,6 +1298,8 @@ package mcfe_tb_pkg;
       end
       current = null;
       current_beat = 0;
+      stray_slot = -1;
+      stray_wait = 0;
       req_ready = 1'b0;
       wd_ready = 1'b0;
       rd_valid = 1'b0;
@@ -1307,7 +1312,7 @@ package mcfe_tb_pkg;
     endfunction
 
     function bit busy();
-      return reads.size() > 0 || writes.size() > 0 || current != null;
+      return reads.size() > 0 || writes.size() > 0 || current != null || stray_slot >= 0;
     endfunction
 
     function bit row_hit(line_t line);
@@ -1528,6 +1533,13 @@ package mcfe_tb_pkg;
         current.req.rd_returned = 1'b1;
         current.req.t_rd_last = now;
       end
+
+      // a stray pair for the same slot, a set number of idle clocks after this last beat
+      if (current.req != null && cfg.stray_gap >= 0) begin
+        stray_slot = current.slot;
+        stray_wait = cfg.stray_gap;
+        cfg.stray_gap = -1;
+      end
       current = null;
       current_beat = 0;
     endfunction
@@ -1535,6 +1547,23 @@ package mcfe_tb_pkg;
     function void drive(real now);
       int ready [$];
       tb_read_job job;
+      if (current == null && stray_slot >= 0) begin
+        if (stray_wait > 0) begin
+          stray_wait--;
+        end else begin
+          job = new();
+          job.req = null;
+          job.slot = stray_slot;
+          job.data = rng.line_data();
+          job.poison = 1'b0;
+          job.inject = 2'b00;
+          read_slot_busy[job.slot] = 1'b1;
+          current = job;
+          current_beat = 0;
+          stray_slot = -1;
+          env.hit("stray_after_last");
+        end
+      end
       if (current == null && cfg.spurious_slot >= 0 && !read_slot_busy[cfg.spurious_slot]) begin
         job = new();
         job.req = null;
@@ -1548,7 +1577,7 @@ package mcfe_tb_pkg;
         cfg.spurious_slot = -1;
         env.hit("spurious_read");
       end
-      if (current == null && !rng.chance(cfg.rd_gap_pct)) begin
+      if (current == null && stray_slot < 0 && !rng.chance(cfg.rd_gap_pct)) begin
         foreach (reads[i])
           if (!reads[i].held && reads[i].due <= cycle && reads[i].after_write == null)
             ready.push_back(i);
