@@ -135,10 +135,10 @@ Clocks
 
 The six clocks are asynchronous to each other in func. Every crossing between
 them lies inside the block behind its synchronizers, so the chiplet needs no
-phase or frequency relation between them, only that each keeps to its period.
-The uncertainty is all that the constraints allow for the jitter of a
-delivered clock. Each clock port is assumed to be driven as strongly as a
-``BUFx4_ASAP7_75t_R``.
+phase or frequency relation between them, only that each runs at its stated
+period, neither faster nor slower. The uncertainty is all that the constraints
+allow for the jitter of a delivered clock. Each clock port is assumed to be
+driven as strongly as a ``BUFx4_ASAP7_75t_R``.
 
 Insertion delay
 ---------------

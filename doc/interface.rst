@@ -486,10 +486,10 @@ to a flop or a macro, and every output comes from a flop.
 One word carries at most one credit, one write completion and one read-ready
 flag, and may carry all three at once. The partition sends a word only while
 it sees ``cr_ready`` high, and the margin of four words covers those already
-in the flops between the two sides. While ``dq_flush`` is high the partition
-sends no word. The side array is written at the pick of a read, before the
-read's descriptor leaves, and the read-ready word follows its data into the
-buffer.
+in the flops between the two sides. From the third rising edge after
+``dq_flush`` rises until it falls, the partition sends no word. The side array
+is written at the pick of a read, before the read's descriptor leaves, and the
+read-ready word follows its data into the buffer.
 
 The partition allocates read slots at the pick and starts with all 32 free
 after its reset. The top allocates write-buffer slots, and a write's slot
@@ -616,8 +616,8 @@ ring reset.
      - Valid queue entries
 
 The top node's registers are reset by the link reset and the partition's by
-its channel reset. A write to ``SCHED_CTRL`` takes effect from a pick after
-the write, and which pick is free.
+its channel reset. A write to ``SCHED_CTRL`` governs every pick from before its
+response leaves the node.
 
 Collisions
 ==========
