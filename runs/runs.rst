@@ -138,3 +138,5 @@ Records:
   clock gates, trials of the tree, and the hand-off's lower setup at FF traced to the output budgets.
 - *Release 1.2 layouts, 2026-12-25*: the partition's layout and the top's four, the hold cells that
   the D pins and the cut scan runs cost, and the sign-off of the layouts in the working build.
+- *Stray read beat after a read's last beat, 2026-12-26*: the partition's read-slot lookup in the
+  clock after a last beat, its fix, and the bench's stray pairs that fail on the RTL before it.

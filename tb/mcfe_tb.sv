@@ -2347,12 +2347,21 @@ module mcfe_tb;
     end
     send_batch(list);
     wait_answered(list, 5000.0);
-    for (int c = 0; c < 4; c++)
+
+    // the first flushed read on each channel is followed at once by a stray pair with its tag, which
+    // is counted, while the flushed reads' own beats are not
+    for (int c = 0; c < 4; c++) begin
+      env.mc_cfg[c].stray_gap = 0;
       env.mc[c].release_held();
+    end
     #(300ns);
     drain(100, 5000.0);
-    for (int c = 0; c < 4; c++)
-      reg_expect(c + 1, REG_DROPPED_READS, dropped[c], $sformatf("ch%0d DROPPED_READS after flushed reads", c));
+    for (int c = 0; c < 4; c++) begin
+      dropped[c] = dropped[c] >= 32'hfffe ? 32'hffff : dropped[c] + 2;
+      reg_expect(c + 1, REG_DROPPED_READS, dropped[c],
+                 $sformatf("ch%0d DROPPED_READS after flushed reads and a stray pair", c));
+    end
+    require("stray_after_last", 4);
 
     // Every slot of one channel holds returned data at the reset. The flush frees them all, so with the
     // controller holding the next reads exactly 32 are issued, and each of them is answered once released.
