@@ -8,7 +8,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-# core at the starting utilization, in whole rows and sites
+# core in whole rows and sites
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $core_site]
     if {$found ne "NULL"} {
@@ -17,15 +17,13 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {$cell_area / $core_utilization}]
-set rows [expr {int(round(sqrt($core_area / $core_aspect) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts "floorplan: cells [format %.1f $cell_area] um2, core $sites sites x $rows rows,\
-    [format %.3f $core_width] x [format %.3f $core_height] um, die [format %.3f $die_width] x [format %.3f $die_height] um"
+puts "floorplan: cells [format %.1f $cell_area] um2, core $core_sites sites x $core_rows rows,\
+    [format %.3f $core_width] x [format %.3f $core_height] um, die [format %.3f $die_width] x [format %.3f $die_height] um,\
+    utilization [format %.1f [expr {100 * $cell_area / ($core_width * $core_height)}]]%"
 
 initialize_floorplan -site [$site getName] \
     -die_area [list 0 0 $die_width $die_height] \

@@ -1,7 +1,10 @@
 # floorplan
 set core_site asap7sc7p5t
 set core_utilization 0.52
-set core_aspect [expr {127.0 / 64.0}]
+# core of the frozen RTL's synthesis (4,177.5 um2) at 52%, kept for later changes, since one row more or
+# less moves the outline off its goal and the channels between partitions off their width
+set core_sites 2335
+set core_rows 236
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25

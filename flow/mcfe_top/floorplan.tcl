@@ -42,17 +42,11 @@ if {[llength $srams] != 4 || [llength $regfiles] != 32} {
     error "floorplan: found [llength $srams] $sram_master and [llength $regfiles] $regfile_master, expected 4 and 32"
 }
 
-# the partitions with their channels and east strip form one stack, and the
-# top's own cells and macros fill the rest of the die at the starting utilization
+# the partitions with their channels and east strip form one stack beside the top's own cells and macros
 set band_pitch [snap [expr {$partition_height + $partition_channel_max}] $placement_grid_y]
-set stack_height [expr {3 * $band_pitch + $partition_height}]
-set stack_area [expr {($partition_width + $partition_east_gap) * $stack_height}]
-set top_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt(($stack_area + $top_area) / $core_aspect)}]
-set core_height [expr {$core_width * $core_aspect}]
-set core_height [expr {max($core_height, 4 * $partition_height + 3 * $partition_channel_min + 2 * $macro_halo)}]
-set core_width [expr {ceil($core_width / $placement_grid_x) * $placement_grid_x}]
-set core_height [expr {ceil($core_height / $placement_grid_y) * $placement_grid_y}]
+if {$core_height < 4 * $partition_height + 3 * $partition_channel_min + 2 * $macro_halo} {
+    error "floorplan: core height $core_height um holds no stack of four partitions"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, partitions %.3f x %.3f um, die %.3f x %.3f um" \

@@ -1,7 +1,10 @@
 # floorplan
 set core_site asap7sc7p5t
 set core_utilization 0.53
-set core_aspect 1.3
+# core of the frozen RTL's synthesis at 53% beside the partition stack and 1.3 to 1, kept for later
+# changes, since a synthesis a few tenths of a percent larger moves it by a placement grid step
+set core_width 245.808
+set core_height 319.680
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
