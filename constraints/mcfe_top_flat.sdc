@@ -2,6 +2,11 @@
 # and their channel clock need the exceptions that the partition's constraints give them.
 source constraints/mcfe_top.sdc
 
+# A partition's reset pins are asynchronous and reach only its reset synchronizers, and its
+# constraints take no hold check on them, so the top's reset ports keep none into those first stages.
+set partition_reset_stages [get_pins {u_chan*/u_rst_ch/first_stage*/D u_chan*/u_rst_ring/first_stage*/D}]
+set_false_path -hold -from [get_ports {rst_ch*_n rst_ring_n}] -to $partition_reset_stages
+
 # partition crossings
 if {$mode eq "func"} {
   foreach n $channels {
