@@ -656,6 +656,14 @@ a clean checkout of commit 874c71b followed in the same checkout by ``make
 handoff`` and ``make power-loads``, recorded in *Release 1.0, 2026-12-25*.
 Full-load power was not run again on the ECO's layout.
 
+The sources after release 1.1 (the hash in the RTL, the shift skew allowance,
+spare gates and the partition's read-slot fix) were laid out again and signed
+off by one ``make signoff`` from a clean checkout of commit 701835e (*Sign-off
+with the read-slot fix, 2026-12-26*), and ``make power-loads`` ran on those
+layouts. Their hand-off views were not built, so the figures of release 1.1
+above stand for what has been handed off, and the sections on the skew
+allowance and spare gates give figures of release 1.2's working build.
+
 What was not run
 ================
 

@@ -81,6 +81,13 @@ Run                                  Level         Stage reached           WNS (
 2026-12-25 1.2 sign-off, working     mcfe_top      sign-off, 2 items fail  +54.8     0         +14.0      0         0    16,249.3
 2026-12-25 CI trial, 1.2, 3 cores    both          CI pass, 2,433 s        --        --        --         --        --   --
 2026-12-25 CI trial, 1.2, alone       both          CI pass, 859 s          --        --        --         --        --   --
+2026-12-26 c482dcd, first start      mcfe_chan     sign-off (stopped)      --        --        --         --        --   --
+2026-12-26 1ae5497, derived outline  mcfe_chan     sign-off FAIL (goals)   +60.2     0         +12.2      0         0    5,416.8
+2026-12-26 8fb1712, outlines kept    mcfe_chan     sign-off PASS           +52.8     0         +10.0      0         0    5,395.2
+2026-12-26 8fb1712, outlines kept    mcfe_top      PASS, flat check FAIL   +47.1     0         +13.6      0         0    15,940.4
+2026-12-26 701835e, make signoff     mcfe_chan     sign-off PASS           +52.8     0         +10.0      0         0    5,395.2
+2026-12-26 701835e, make signoff     mcfe_top      PASS, own checks pass   +47.1     0         +13.6      0         0    15,940.4
+2026-12-26 CI trial, 701835e         both          CI pass, 511 s          --        --        --         --        --   --
 ===================================  ============  ======================  ========  ========  =========  ========  ===  ==========
 
 Records:
@@ -140,3 +147,6 @@ Records:
   the D pins and the cut scan runs cost, and the sign-off of the layouts in the working build.
 - *Stray read beat after a read's last beat, 2026-12-26*: the partition's read-slot lookup in the
   clock after a last beat, its fix, and the bench's stray pairs that fail on the RTL before it.
+- *Sign-off with the read-slot fix, 2026-12-26*: four ``make signoff`` runs from clean checkouts
+  after the fix, the partition's outline that the new synthesis moved, the flat check's reset-pin
+  exception, and the figures of the run that passed.

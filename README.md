@@ -9,29 +9,44 @@ holds 36 SRAMs and four copies of the partition `mcfe_chan`, six clocks and two 
 
 <img src="doc/images/mcfe_top_routed.png" width="300" alt="mcfe_top after routing">
 
-The picture is release 1.2's top from the working build (`make picture`): the bias SRAMs on the west
-edge, each channel's eight regfiles in its band with its crossing unit's fence west of them, and the
-four partitions stacked on the east edge.
+The picture is the top of the clean sign-off run of 701835e (`make picture`): the bias SRAMs on the
+west edge, each channel's eight regfiles in its band with its crossing unit's fence west of them,
+and the four partitions stacked on the east edge.
 
 ## Status
 
-Release 1.1 is the signed-off release: one `make signoff` from a clean checkout of commit c96cd19 gave
-SIGNOFF PASS for `mcfe_chan` and for the top as an ECO on release 1.0's routed layout, with every own
-check passing, and `signoff run --release` and `make handoff` followed (*Release 1.1, 2026-12-25*;
-records and README of that release at commit 9db5177). Release 1.0 is built by commit 874c71b
-(*Release 1.0, 2026-12-25*). Each release builds from its own commit.
+The design at this commit is signed off: one `make signoff` from a clean checkout of commit 701835e, with an empty
+environment, HOME and build folder and alone on the machine, gave SIGNOFF PASS for `mcfe_chan` (27
+passed) and `mcfe_top` (29 passed), and all seven of the project's own checks passed (*Sign-off with
+the read-slot fix, 2026-12-26*). Later commits change only records, documents and the picture.
+The release bars (`signoff run --release`) and `make handoff` were not run on these layouts, so
+they are not a release yet.
 
-Release 1.2 is a base respin and is **not signed off yet**. This commit holds its sources, constraints
-and flow, and both levels were laid out and judged in the working build (*Release 1.2 layouts,
-2026-12-25*). Its own `make signoff` from a clean checkout, alone on the machine, the release bars
-(`signoff run --release` after the record rows are written) and `make handoff` from that checkout
-have not been run. The changes from release 1.1:
+Release 1.1 is the last release: one `make signoff` from a clean checkout of commit c96cd19 gave
+SIGNOFF PASS for `mcfe_chan` and for the top as an ECO on release 1.0's routed layout, and
+`signoff run --release` and `make handoff` followed (*Release 1.1, 2026-12-25*; records and README
+of that release at commit 9db5177). Release 1.0 is built by commit 874c71b (*Release 1.0,
+2026-12-25*). Each release builds from its own commit. Both releases carry the read-slot defect
+that the first change below mends.
 
+The changes from release 1.1:
+
+- The partition drops and counts a read beat whose slot already holds both beats of its read, also
+  in the clock right after the read's last beat. Before, such a beat was written over the read's
+  first row and not counted, so the host got another line's first 32 bytes with poison clear, and
+  after a read marked by a link flush it was not counted. The bench sends stray pairs 0 to 4 clocks
+  after a read's last beat and right after a flushed read's, and fails on the RTL before the fix
+  (*Stray read beat after a read's last beat, 2026-12-26*).
+- Both floorplans keep the outlines of the frozen RTL's synthesis instead of deriving them from each
+  synthesis, since the fix's synthesis rounded the partition to one more row, 8,512 um2 against its
+  goal of 8,450. The starting utilization is measured against them: 52.40% in the partition and
+  52.66% beside the partition stack in the top.
+- The flat timing check repeats the partition's own exception for its reset pins, which take no hold
+  check into their synchronizers.
 - The channel and bank hash of release 1.1 is in `rtl/top/mcfe_route.sv` and the testbench, and the
-  ECO level, its patches and its stage are gone. Each level's synthesized netlist is the same file as
-  release 1.1's and was proved equal to it with `make equivalence-previous-LEVEL`; the top's
-  synthesis in the working build, which read the new partition's views, is a different netlist
-  (*Release 1.2 sources against release 1.1*). RTL comments were trimmed, and no logic changed.
+  ECO level, its patches and its stage are gone. Both levels' synthesized netlists from these sources
+  before the read-slot fix were proved equal to release 1.1's with `make equivalence-previous-LEVEL`
+  (*Release 1.2 sources against release 1.1*). RTL comments were trimmed.
 - The chiplet may skew its six clock ports by 50 ps against each other in shift (release 1.1 allowed
   22 ps). Both levels' shift constraints carry it as 58 ps of hold uncertainty between every two
   different clocks, and both layouts are repaired against it. A scan flop's functional D pin, which
@@ -40,12 +55,12 @@ have not been run. The changes from release 1.1:
   layout fails the flat timing with the allowance (-27.7 ps at FF in shift, *Shift skew allowance on
   release 1.1, 2026-12-25*).
 - Both levels hold groups of thirteen spare gates (no flop) for metal-only fixes, on a 30 um grid
-  wherever registers are: 15 groups in the partition and 57 in the top, 0.35% and 0.44% of the
-  standard-cell area, every register within 19.4 and 21.0 um of a spare. The placed check fails a
-  level without spares or with a register beyond 25 um, and the hold-buffer check counts a connected
-  spare buffer or inverter (*Spare-cell checks and the shift hold report, 2026-12-25*).
+  wherever registers are: 15 groups in the partition and 55 in the top, 0.34% and 0.44% of the
+  standard-cell area. The placed check fails a level without spares or with a register beyond 25
+  um, and the hold-buffer check counts a connected spare buffer or inverter (*Spare-cell checks and
+  the shift hold report, 2026-12-25*).
 - `clk_link`'s 116 clock gates are built as ICGx2 before its tree, since the gated branches set its
-  insertion (*Clock insertion and hand-off setup traces, 2026-12-25*): 322.8 ps against release
+  insertion (*Clock insertion and hand-off setup traces, 2026-12-25*): 319.4 ps against release
   1.1's 330.4 ps.
 - The clock-tree stage moves a scan input that setup repair put behind a buffer back onto its
   register's net, which kept 468 chain links from being ordered by leaf in the respin's first top.
@@ -53,25 +68,16 @@ have not been run. The changes from release 1.1:
   reference register's early arrival and the sign-off from its late one (*pavonite-mcfe
   integration*, section Hand-off views).
 
-Figures in the table come from the working build, whose layouts were built from the inputs of
-commit b5e1601; later commits change documents, records, the tools' table and the repair stage's
-option list, which was empty in every run, so no stage computes anything else. The partition's and
-the top's sign-offs there gave every item but the record (and, at the top, the levels item that
-needs the partition's own pass), and all seven of the project's checks passed (*Release 1.2 layouts,
-2026-12-25*).
-
 Open and weak points:
 
-- Release 1.2's clean `make signoff` run alone, the release bars, `make handoff` from that checkout
-  and `make power-loads` on the new layouts are not run.
-- The top's mutants were at their bar in release 1.1 (26 of 30, the same four survivors). The
-  respin's draw on the sources was the same in CI (26 of 30, 19 of 20 in control), and survivors
-  still rest on a reading of the RTL.
-- The partition's worst setup path at sign-off, the west input `cr_ready` into the issue unit
-  through a hold buffer that the input's minimum delay needs, fell from +116.0 to +54.2 ps between
-  layouts. It is met, and it was not traced further. Its layout also did not repeat exactly
-  between two runs with the same commands (1,726 and 1,715 hold cells).
-- `clk_link`'s insertion fell by 7.6 ps, less than the trace's 19.5 ps for the low-threshold gate,
+- The release bars, `make handoff` and the hand-off's timing sessions, with the least hold paths
+  between clocks in shift, were not run on these layouts. The shift allowance's margin in the table
+  is the sign-off's worst shift hold, which includes it.
+- The top's mutants pass with 27 of 30, two more proved equivalent. Survivors 1, 12 and 23 are those
+  of release 1.1 and still rest on a reading of the RTL, with no test.
+- The equivalence of the new partition netlist with release 1.1's was not run, since the fix makes
+  them differ; the sign-off's equivalence of each netlist with its RTL passed.
+- `clk_link`'s insertion fell by 11 ps, less than the trace's 19.5 ps for the low-threshold gate,
   which was not used because the project's simulation checks carry only the regular-threshold
   cell models.
 - Every path through a macro rests on a typical-only model and is an estimate, and so is the macro
@@ -80,52 +86,45 @@ Open and weak points:
   nothing for a row change, so the bank spread is checked per request and not measured as
   throughput.
 
-| target | limit | measured, release 1.2 (working build) | run |
+| target | limit | measured, clean run of 701835e | run |
 |---|---|---|---|
-| Sustained throughput (bench `workload`) | ≥ 51.0 GB/s | 59.20 GB/s | top sign-off bench |
+| Sustained throughput (bench `workload`) | ≥ 51.0 GB/s | 59.20 GB/s | top sign-off bench and goals |
 | Buffers 4 GB apart, reads at the ports (bench `allread`, first phase) | ≥ 51.0 GB/s (goal) | 59.46 GB/s, each channel exactly a quarter, every bank as the fold gives; 27.24 GB/s on release 1.0's RTL | top sign-off bench and goals |
 | Request latency, west to east | ≤ 15.995 ns (7 link + 8 channel clocks) | 14.289 ns | bench `latency` |
 | Read return, east to west | ≤ 12.467 ns (5 channel + 7 link clocks) | 9.877 ns | bench `latency` |
 | All-write stream (review finding 6) | about the full link | 53.93 GB/s | bench `allwrite` |
 | Testbench runs | all pass | 19 of 19 items at the top, 15 of 15 at the partition, RTL and both netlists | sign-off bench and gatesim |
 | Coverage | 90% lines and branches | top 99.93% / 99.83%, partition 100% / 100% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% in control | top 26 of 30 (86.7%) / 19 of 20, the same four survivors as release 1.1; partition 29 of 30 / 20 of 20 | sign-off mutants |
-| Partition size | 27,000 cells planned, 81,000 allowed | 27,676 synthesized at QUEUE_DEPTH 48 | sign-off size |
-| Top size (own logic) | 54,000 planned, 81,000 allowed | 53,515 synthesized, 53,445 counted by the size check | sign-off size |
-| Whole block | about 126,000 placed cells | 233,487 placed (93,463 in the top and 35,006 in each partition), spares included | own targets check |
-| Partition setup, clk_ch 1.176 ns at SS | ≥ 0 | +54.2 ps (west input `cr_ready`; +116.0 ps in release 1.1) | partition sign-off |
-| Partition hold, SS and FF, func and shift | ≥ 0 | +13.1 ps (FF) | partition sign-off |
-| Top setup, clk_link 0.941 ns at SS | ≥ 0 | +54.8 ps (`ch0_req_ready` into `u_chan0`, timed with the partition's views; +55.2 ps in release 1.1) | top sign-off |
-| Top hold, SS and FF, func and shift | ≥ 0 | +14.0 ps (FF, a synchronizer stage; +10.5 ps in release 1.1), also in shift with the 50 ps allowance | top sign-off |
-| Flat timing across the hierarchy, both modes | ≥ 0 | setup +34.5 ps (`ch0_req_ready` into `u_chan0`), hold +13.4 ps (FF), with the shift allowance | own check |
-| Clock-port skew allowed in shift | ≥ 50 ps | 50 ps timed, and 13.2 ps (FF) and 52.5 ps (SS) of hold beyond it at the top, 5.0 ns in the partition; release 1.1 allowed 22 ps | hand-off sessions |
-| Clock skew within a level | 80 ps | partition 33.5 ps, top 42.2 ps (clk_link), at SS | own check |
-| Clock skew across the hierarchy | 100 ps | 60.4 ps (clk_ch1) | own check |
-| Insertion delay within a level | 350 ps | partition 254.2 ps; top 322.8 ps on clk_link (330.4 ps in release 1.1), 278.7 to 292.1 ps on the channel clocks | own check |
-| Insertion delay across the hierarchy | 600 ps | 318.0 ps (clk_ch1) | own check |
-| Hold-buffer area | 8% partition, 10% top | 3.83%, 3.03% (release 1.1: 3.41%, 3.23%) | own check |
-| Spare gates | a group within about 25 um of every register | 15 groups in the partition, 57 in the top (195 and 741 cells, 0.35% and 0.44% of the area); farthest register 19.4 and 21.0 um | placed check |
+| Mutants caught | 85% of 30, 70% in control | top 27 of 30 (90.0%, two more proved equivalent) / 20 of 20; partition 29 of 30 / 20 of 20 | sign-off mutants |
+| Partition size | 27,000 cells planned, 81,000 allowed | 27,976 synthesized at QUEUE_DEPTH 48, 27,971 counted by the size check | sign-off size |
+| Top size (own logic) | 54,000 planned, 81,000 allowed | 53,333 synthesized, 53,292 counted by the size check | sign-off size |
+| Whole block | about 126,000 placed cells | 233,691 placed (93,011 in the top and 35,170 in each partition), spares included | own targets check |
+| Partition setup, clk_ch 1.176 ns at SS | ≥ 0 | +52.8 ps (`free_slot` to `offer_slot` in the issue unit) | partition sign-off |
+| Partition hold, SS and FF, func and shift | ≥ 0 | +10.0 ps (FF) | partition sign-off |
+| Top setup, clk_link 0.941 ns at SS | ≥ 0 | +47.1 ps (`lnk_rx_sof` into `u_flit_rx`) | top sign-off |
+| Top hold, SS and FF, func and shift | ≥ 0 | +13.6 ps (FF), in shift with the 50 ps allowance | top sign-off |
+| Flat timing across the hierarchy, both modes | ≥ 0 | setup +36.9 ps (`ch0_req_ready` into `u_chan0`), hold +10.3 ps (FF), with the shift allowance | own check |
+| Clock-port skew allowed in shift | ≥ 50 ps | 50 ps timed, with at least 13.6 ps (FF) of hold beyond it at the top and 10.0 ps in the partition | sign-off slack, shift |
+| Clock skew within a level | 80 ps | partition 26.9 ps, top 50.7 ps (clk_link), at SS | own check |
+| Clock skew across the hierarchy | 100 ps | 65.9 ps (clk_ch3) | own check |
+| Insertion delay within a level | 350 ps | partition 265.2 ps; top 319.4 ps on clk_link (330.4 ps in release 1.1), 288.9 to 323.4 ps on the channel clocks | own check |
+| Insertion delay across the hierarchy | 600 ps | 364.5 ps (clk_ch3) | own check |
+| Hold-buffer area | 8% partition, 10% top | 3.23%, 3.35% (release 1.1: 3.41%, 3.23%) | own check |
+| Spare gates | a group within about 25 um of every register | 15 groups in the partition, 55 in the top (195 and 715 cells, 0.34% and 0.44% of the area); farthest register 19.3 and 20.9 um | placed check |
 | SLVT share | ≤ 32% | 0% at both levels | own check |
-| Start utilization | 52% partition, 53% top | 52.0%; 52.7% beside the partition stack | floorplan check |
+| Start utilization | 52% partition, 53% top | 52.40%; 52.66% beside the partition stack | floorplan check |
 | Channels between partitions | ≤ 12 um | 11.88 um | own check |
 | Die area (goal) | 8,450 um2 partition, 79,807 um2 top | 8,449.1 um2; 79,806 um2 | sign-off goals |
-| Power, sustained workload at TT | -- | partition 4.32 mW; top 289.4 mW without the partitions' own power, which its run did not find (about 306.6 mW with 4 x 4.32 mW; release 1.1 306.1 mW) | sign-off power |
-| Power at full load (all-read, all-write) | -- | partition 7.14 mW all-read, 6.75 mW all-write (channel 0 alone); top 303.5 mW all-read, 312.1 mW all-write | `make power-loads` |
-| Static IR drop, sustained workload | 1% partition, 2% top | 0.21%, 1.40%; full load 0.22% and 1.41% | sign-off ir |
+| Power, sustained workload at TT | -- | partition 4.43 mW; top 306.3 mW with each partition at 4.43 mW | sign-off power |
+| Power at full load (all-read, all-write) | -- | partition 7.40 mW all-read, 6.89 mW all-write (channel 0 alone); top 303.2 mW all-read, 311.9 mW all-write | `make power-loads` |
+| Static IR drop, sustained workload | 1% partition, 2% top | 0.13%, 1.40%; full load 0.19% and 1.41% | sign-off ir |
 | Scan shift, reset X | every chain shifts; no unknown control output | 20 chains at the top (51,227 flops, 16 chains through the partitions) and 4 in the partition, 0 errors; RTL and final netlists, 0 unknown | own checks |
 | DRC, LVS, routing | clean | pass at both levels, 0 router violations | sign-off |
 | Die outline | about 1.3:1 | 247.968 x 321.840 um (1.30:1); partition 128.250 x 65.880 um | floorplan |
 
-The sign-offs of the working build (partition 23:53 to 00:43, top 23:21 to 02:00) ran without
-`--record`. Every item passed except the record, which compares with release 1.1's rows and fails
-where the respin moved a figure (the full-load windows, the exception counts, the partition's
-setup), and, at the top, the levels item, which needs a passing run of the partition on the same
-GDS. The power item of the top ran before the partition's run had ended, so it counted the
-partitions by their Liberty alone. These are not sign-off passes. In release 1.2's top the clock
-network takes 6.0 mW, registers 9.3 mW and logic 16.9 mW, close to release 1.0's split below.
-
 Paths through the regfiles and SRAMs rest on their typical-only models with a 10% derate, and the
 top is timed with the partition's views, so the top's timing figures are estimates.
+
 
 The top's power in release 1.0's sign-off (run `test=workload,seed=1`, func, TT) splits as follows. The ECO's sign-off gives the same split within 0.1 mW (306.1 mW in all).
 
@@ -184,9 +183,9 @@ It runs the sign-off checks of the sources (lock, design description, the testbe
 mutants) for the partition and for the top, beside the partition's flow through placement with its
 floorplan, spare spread and placement checks, then the equivalence of the placed partition with its
 RTL, the top's synthesis and the early sign-off of both levels, and ends with a line that counts
-passed and failed steps, with each step's time. A clean clone of f7ecdb5 (release 1.2's sources)
-passed it in 1,878 s on four cores, and a clean clone of 664268a with an empty environment and HOME
-passed it in 859 s alone on the machine (*Release 1.2 layouts, 2026-12-25*).
+passed and failed steps, with each step's time. A clean clone of 701835e with an empty environment
+and HOME passed it in 511 s beside `make power-loads` (*Sign-off with the read-slot fix,
+2026-12-26*).
 
 `make signoff` builds both levels from the committed files to GDS, with an ECO stage on each routed
 database that repairs what is left below its margins in the sign-off's own conditions, runs the
