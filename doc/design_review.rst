@@ -246,8 +246,10 @@ yet is marked so.
      - medium
      - Every survivor that is not equivalent gets a test that catches it in
        the sign-off's own run.
-     - the top's mutant figure in the release's ``make signoff``, run alone
-       on the machine, with each survivor's reason (not yet run)
+     - the top's mutant figure in a ``make signoff`` run alone on the
+       machine, with each survivor's reason: 27 of 30 in the run of 701835e,
+       mutants 8 and 10 proved equivalent there, survivors 1, 12 and 23
+       still without a test (*Sign-off with the read-slot fix, 2026-12-26*)
    * - 25
      - Spare buffers that a later ECO uses for hold keep their names and
        would escape the hold-buffer count.
