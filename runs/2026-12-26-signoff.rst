@@ -54,7 +54,9 @@ top 303.2 mW and 311.9 mW (IR 1.41% in both); ``make place-mcfe_chan
 place-mcfe_top`` ran the placed checks, with every register within 19.3 um
 (partition) and 20.9 um (top) of a spare; ``make picture`` drew the README's
 picture. A clean clone of 701835e ran CI (``.ci/run``, empty environment and
-HOME) beside the power runs: 7 passed, 0 failed, 511 s.
+HOME) beside the power runs: 7 passed, 0 failed, 511 s. A clean clone of
+409b1a8, which adds only records, documents and the picture, ran it again
+alone on the machine: 7 passed, 0 failed, 511 s.
 
 Runs 3 and 4 built the same layouts. Every figure of both sign-offs was
 equal except the simulation's time.

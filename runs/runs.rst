@@ -88,6 +88,7 @@ Run                                  Level         Stage reached           WNS (
 2026-12-26 701835e, make signoff     mcfe_chan     sign-off PASS           +52.8     0         +10.0      0         0    5,395.2
 2026-12-26 701835e, make signoff     mcfe_top      PASS, own checks pass   +47.1     0         +13.6      0         0    15,940.4
 2026-12-26 CI trial, 701835e         both          CI pass, 511 s          --        --        --         --        --   --
+2026-12-26 CI trial, 409b1a8, alone  both          CI pass, 511 s          --        --        --         --        --   --
 ===================================  ============  ======================  ========  ========  =========  ========  ===  ==========
 
 Records:
