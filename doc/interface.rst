@@ -753,8 +753,9 @@ Ring reset
 ----------
 
 During a ring reset ``ring_out_valid`` is low and packets on ``ring_in`` are
-ignored. An access in flight is performed once or not at all, and its response
-never leaves the ring. Register values are kept. The ring has no ready, and
+ignored. An access in flight is performed once or not at all, its response
+never leaves the ring, and a later access to the same node waits until it has
+been performed. Register values are kept. The ring has no ready, and
 ``ring_in`` is taken from the third rising edge of ``clk_ring`` after
 ``rst_ring_n`` rises, the edge at which the ring leaves reset. A packet sent
 earlier is lost, so the ring master must wait that long.
