@@ -89,6 +89,7 @@ Run                                  Level         Stage reached           WNS (
 2026-12-26 701835e, make signoff     mcfe_top      PASS, own checks pass   +47.1     0         +13.6      0         0    15,940.4
 2026-12-26 CI trial, 701835e         both          CI pass, 511 s          --        --        --         --        --   --
 2026-12-26 CI trial, 409b1a8, alone  both          CI pass, 511 s          --        --        --         --        --   --
+2026-12-26 CI trial, 50c3b66, alone  both          CI pass, 509 s          --        --        --         --        --   --
 ===================================  ============  ======================  ========  ========  =========  ========  ===  ==========
 
 Records:
